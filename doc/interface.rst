@@ -1,0 +1,163 @@
+Chalcedony-TCE interface
+========================
+
+This document gives what is seen at the ports and registers of ``tce``,
+fully enough to verify the macro from. The function behind it (formats,
+conversion, candidates, errors) is in the specification (doc/spec.rst).
+
+Ports
+-----
+
+All streams are AXI4-Stream on ``clk``: a transfer takes place on a rising
+edge with ``tvalid`` and ``tready`` both high. A source never withdraws
+``tvalid`` or changes its data before the transfer, except during a core
+reset.
+
+==================  ====  =====  ==========================================
+Port                Dir   Width  Function
+==================  ====  =====  ==========================================
+``clk``             in    1      core clock, 673.4 ps
+``rst_n``           in    1      core reset, active low, asynchronous
+``pix_tdata``       in    192    4:2:0 block (doc/spec.rst, Pixels)
+``pix_tuser``       in    20     block tag
+``pix_tlast``       in    1      last block of the frame
+``pix_tvalid``      in    1
+``pix_tready``      out   1
+``hist_tdata``      in    64     history record
+``hist_tlast``      in    1      last record of the frame
+``hist_tvalid``     in    1
+``hist_tready``     out   1
+``enc_tdata``       out   192    record in 191:128, block in 127:0
+``enc_tuser``       out   20     tag of the block
+``enc_tlast``       out   1      last block of the frame to leave
+``enc_tvalid``      out   1
+``enc_tready``      in    1
+``frame_in``        in    16     sideband, not interpreted
+``frame_out``       out   16     ``frame_in`` one ``clk`` cycle later
+``apb_pclk``        in    1      APB clock, 5.0 ns, asynchronous to clk
+``apb_presetn``     in    1      APB reset, active low, asynchronous
+``apb_paddr``       in    12     byte address, bits 1:0 ignored
+``apb_psel``        in    1
+``apb_penable``     in    1
+``apb_pwrite``      in    1
+``apb_pwdata``      in    32
+``apb_prdata``      out   32
+``apb_pready``      out   1
+``apb_pslverr``     out   1
+``scan_en``         in    1      scan shift enable, also the ICG test enable
+``scan_mode``       in    1      test mode: bypasses the reset synchronizers
+``scan_in``         in    16     scan chain inputs
+``scan_out``        out   16     scan chain outputs (tied low in the RTL)
+==================  ====  =====  ==========================================
+
+``pix_tready`` is high for at most one cycle in 8, and only under the
+conditions of the specification's dispatch loop. ``enc_tdata``,
+``enc_tuser`` and ``enc_tlast`` hold while ``enc_tvalid`` is high and
+``enc_tready`` low. ``scan_en`` and ``scan_mode`` are 0 in functional
+operation.
+
+Registers
+---------
+
+APB3 with wait states: the access ends in the cycle where ``apb_psel``,
+``apb_penable`` and ``apb_pready`` are high. Settings registers and ``APPLY``
+answer without wait states. ``STATUS`` lives in the core and answers after a
+handshake, a few ``apb_pclk`` cycles later.
+
+=======  ===========  ======  =============================================
+Offset   Name         Access  Fields
+=======  ===========  ======  =============================================
+0x000    ID           RO      0x5443_4501
+0x004    CTRL         RW      0 codec (0 ETC2, 1 ASTC), 1 history present,
+                              2 reuse enable
+0x008    THRESHOLD    RW      21:0 reuse threshold
+0x010    COEF_RY      RW      12:0 kRY, two's complement
+0x014    COEF_RU      RW      12:0 kRU
+0x018    COEF_RV      RW      12:0 kRV
+0x01C    COEF_GY      RW      12:0 kGY
+0x020    COEF_GU      RW      12:0 kGU
+0x024    COEF_GV      RW      12:0 kGV
+0x028    COEF_BY      RW      12:0 kBY
+0x02C    COEF_BU      RW      12:0 kBU
+0x030    COEF_BV      RW      12:0 kBV
+0x040    APPLY        RW      0 write 1 to request an apply; reads 1 while
+                              the apply is pending or the core is copying
+0x044    STATUS       RO/W1C  0 history ended early, 1 history ended late
+                              (sticky, write 1 to clear), 8 a frame is open
+                              (read only)
+=======  ===========  ======  =============================================
+
+Reset values: ``CTRL`` 0, ``THRESHOLD`` 0, ``APPLY`` 0, the coefficients the
+BT.709 matrix of the specification (1192, 0, 1836, 1192, -218, -546, 1192,
+2163, 0, read back as 13-bit fields), ``STATUS`` 0. Unused bits read 0 and
+ignore writes. CTRL, THRESHOLD and the coefficients are the settings
+registers.
+
+Every access ends with ``apb_pslverr`` set, and a write changes nothing, in
+these cases:
+
+* a write to a settings register while ``APPLY`` reads 1,
+* a write to ``ID``,
+* an access to an offset not in the table (reads return 0),
+* an access to ``STATUS`` while the core is in reset (reads return 0).
+
+Where requests meet
+-------------------
+
+===============================================  ===========================
+Case                                             Outcome
+===============================================  ===========================
+History bank write and head refill need the      the refill goes first, and
+same bank in one cycle                           ``hist_tready`` is low for
+                                                 that cycle
+A reuse result and a search result are ready     the reuse result leaves
+in the same cycle                                first
+``enc_tready`` low with results waiting          results wait in their
+                                                 buffers; ingress stops when
+                                                 no reuse entry or queue slot
+                                                 can be reserved, search
+                                                 stops when no search entry
+                                                 can be reserved
+A queue slot is returned by a reuse pass and by  both return in the same
+a queue read in one cycle, while a block is      cycle; the counter moves by
+accepted                                         +2 - 1
+Settings write while ``APPLY`` reads 1           refused with
+                                                 ``apb_pslverr``, no change
+``APPLY`` written while a frame is open          waits until the frame has
+                                                 drained, then governs the
+                                                 next frame
+``APPLY`` written and acknowledged before a      governs that frame
+frame's first beat
+``APPLY`` written while no frame is open, and    order free: the apply
+the first beat of the next frame presented in    governs the frame if the
+the same cycles                                  core saw it before it
+                                                 accepted the first beat,
+                                                 else the frame after;
+                                                 software waits for
+                                                 ``APPLY`` to read 0
+APB reset during a settings copy                 the copy completes with the
+                                                 snapshot taken before the
+                                                 reset, or is taken again
+                                                 after it; never torn
+Core reset during a settings copy                the copy is abandoned; a
+                                                 new one runs at release
+Write 1 to a ``STATUS`` bit in the cycle its     the bit stays set
+error is raised
+``STATUS`` access during a core reset            ends at once with
+                                                 ``apb_pslverr``
+Blocks of one frame                              may leave in any order;
+                                                 ``enc_tlast`` marks the last
+                                                 to leave
+===============================================  ===========================
+
+Integration rules
+-----------------
+
+* ``rst_n`` resets both ends of the pixel, history and egress streams. The
+  media engine drops ``pix_tvalid`` and ``hist_tvalid`` during a core reset
+  and starts both streams at a frame boundary after it.
+* The history stream is never held back until pixels are accepted.
+* Software programs a frame's settings, writes ``APPLY``, and waits for
+  ``APPLY`` to read 0 before presenting the frame's first block.
+* Clock latency: the Liberty views state the insertion delay of ``clk``, and
+  the SoC balances its tree to it.

@@ -1,0 +1,594 @@
+Chalcedony-TCE specification
+============================
+
+Chalcedony-TCE is a texture encoder macro for the camera and media path of an
+application processor. It takes decoded video frames as 4x4 blocks of 4:2:0
+YCbCr samples, converts each block to RGB8 and encodes it as ETC2 RGB8 or as
+ASTC 4x4 LDR, chosen per frame. Most blocks of a video frame change little from
+one frame to the next, so every block is first tried with last frame's
+endpoints, refitted to the new pixels. A block whose error is at or below the
+frame's threshold leaves at once (the reuse path). The others wait in a
+128-entry search queue, where L pixel-evaluator lanes score eight candidate
+endpoint sets and keep the best (full search). Each output beat carries the
+encoded block, the block's updated history record and the block's tag. Blocks
+of one frame may leave out of order.
+
+The macro is one flat level, ``tce``, clocked at 1.485 GHz (673.4 ps) at the
+slow corner. Four instances are placed side by side, one per 4K120 stream,
+and chain the frame sideband from west to east.
+
+Ports, registers and every case in which two requests meet on one resource
+are in the interface specification (doc/interface.rst). This document gives
+the function, the formats, the micro-architecture, the floorplan and the
+clocking. The C model in ``model/`` follows it bit for bit.
+
+
+Data formats
+------------
+
+Pixels and blocks
+~~~~~~~~~~~~~~~~~
+
+A block has 16 pixels at positions (x, y), x and y from 0 to 3. Inside the
+design a pixel is numbered in raster order, p = 4y + x.
+
+The ingress beat (``pix_tdata``, 192 bits) carries one 4:2:0 block:
+
+==============  =========================================================
+Bits            Content
+==============  =========================================================
+8p+7 : 8p       Y of pixel p, p = 0..15 (bits 127:0)
+128+8q+7:128+8q Cb of chroma sample q, q = 0..3 (bits 159:128)
+160+8q+7:160+8q Cr of chroma sample q, q = 0..3 (bits 191:160)
+==============  =========================================================
+
+Chroma sample q = 2(y/2) + (x/2) covers the 2x2 pixels of its quadrant
+(integer division). The tag (``pix_tuser``, 20 bits) is opaque and is
+returned with the block.
+
+An RGB pixel is 24 bits, R in bits 7:0, G in 15:8 and B in 23:16. A block of
+RGB pixels is 384 bits with pixel p in bits 24p+23 : 24p.
+
+Endpoint set and history record
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An endpoint set is 48 bits. Its meaning follows the frame's codec:
+
+* ETC2: bits 47:16 are bits 63:32 of the ETC2 block word (colours, table
+  codewords, diff bit and flip bit, below), and bits 15:0 are zero.
+* ASTC: the six endpoint values v0 to v5 of colour endpoint mode 8, v0 in
+  bits 47:40, v1 in 39:32 and so on to v5 in 7:0. Endpoint 0 is (v0, v2, v4)
+  and endpoint 1 is (v1, v3, v5), each as (R, G, B).
+
+The history record of a block is 64 bits: the endpoint set in bits 63:16 and
+the block error, saturated to 65,535, in bits 15:0. The record holds no codec
+bit, so a record is meaningful only to a frame of the codec that wrote it.
+
+ETC2 block
+~~~~~~~~~~
+
+The ETC2 block is the 64-bit word of the Khronos Data Format Specification,
+section "ETC2 Compressed Texture Image Formats", in individual or
+differential mode only. Byte 0 in memory is bits 63:56. The egress beat
+carries it in ``enc_tdata[63:0]``, with bits 127:64 zero.
+
+==========  ====================  =========================================
+Bits        Individual (diff=0)   Differential (diff=1)
+==========  ====================  =========================================
+63:60       R1 (4 bits)           63:59 R1' (5 bits), 58:56 dR2 (3 bits)
+59:56       R2 (4 bits)
+55:52       G1                    55:51 G1', 50:48 dG2
+51:48       G2
+47:44       B1                    47:43 B1', 42:40 dB2
+43:40       B2
+39:37       table codeword 1      table codeword 1
+36:34       table codeword 2      table codeword 2
+33          diff = 0              diff = 1
+32          flip                  flip
+31:16       index MSBs            index MSBs
+15:0        index LSBs            index LSBs
+==========  ====================  =========================================
+
+The pixel at (x, y) has index bit j = 4x + y, so its 2-bit pixel index has
+its MSB in bit 16 + j and its LSB in bit j. With flip = 0 sub-block 1 is the
+left half (x = 0, 1) and sub-block 2 the right half. With flip = 1 sub-block
+1 is the top half (y = 0, 1) and sub-block 2 the bottom half.
+
+Base colours: in individual mode a 4-bit component c expands to 17c. In
+differential mode the 5-bit base c expands to (c << 3) | (c >> 2), and the
+second base is c + d with d the signed 3-bit delta of that component. If any
+second base falls outside 0 to 31, the Khronos decoder reads another ETC2
+mode (T, H or planar), so such a block is never produced, and a history
+record that holds one is never reused (see Reuse test).
+
+The palette of a sub-block has four colours, in the order of the pixel index
+values 0 to 3: base + a, base + b, base - a, base - b, each component
+clamped to 0 to 255, where (a, b) is the intensity modifier pair of the
+sub-block's table codeword:
+
+=======  ===  ===  ===  ===  ===  ===  ===  ===
+table    0    1    2    3    4    5    6    7
+=======  ===  ===  ===  ===  ===  ===  ===  ===
+a        2    5    9    13   18   24   33   47
+b        8    17   29   42   60   80   106  183
+=======  ===  ===  ===  ===  ===  ===  ===  ===
+
+These figures are from the Khronos Data Format Specification, section "ETC1
+Compressed Texture Image Formats", tables of intensity modifier sets and of
+the mapping from pixel index values to modifier values.
+
+ASTC block
+~~~~~~~~~~
+
+The ASTC block is a 128-bit 2D block of the Khronos Data Format Specification,
+section "ASTC Compressed Texture Image Formats", with a 4x4 footprint, one
+partition, colour endpoint mode 8 (LDR RGB direct) and a 4x4 grid of 2-bit
+weights. Bit 0 of the block is bit 0 of byte 0 in memory. The egress beat
+carries it in ``enc_tdata[127:0]``.
+
+==========  ==============================================================
+Bits        Content
+==========  ==============================================================
+10:0        block mode 0x042 (4x4 grid, weight range 0 to 3, one plane)
+12:11       partition count minus one, 0
+16:13       colour endpoint mode, 8
+64:17       v0 to v5, 8 bits each, v0 in 24:17 and v5 in 64:57
+95:65       zero (not read by the decoder)
+127:96      weights: texel p has its weight LSB in bit 127-2p and MSB in
+            bit 126-2p
+==========  ==============================================================
+
+With 17 configuration bits and 32 weight bits, 79 bits remain, so the
+endpoint values have the full range 0 to 255 and are stored as plain 8-bit
+values (section "Data Size Determination"). The encoder always orders the
+endpoints so that v1 + v3 + v5 >= v0 + v2 + v4, so the decoder takes
+endpoint 0 and endpoint 1 as stored, without blue contraction (section "LDR
+Endpoint Decoding", mode 8).
+
+The palette has four colours, one for each weight value i from 0 to 3. The
+weight unquantizes by bit replication to w = 0, 21, 43 or 64 (section
+"Weight Unquantization"), and a 4x4 grid on a 4x4 footprint gives each texel
+its own weight exactly (section "Weight Infill"). Each component is
+interpolated as in section "Weight Application", without sRGB:
+
+    C16 = floor((257 e0 (64 - w) + 257 e1 w + 32) / 64)
+
+and the palette component is the top 8 bits, C16 >> 8. That is the UNORM8
+value that the decoder passes on when the top 8 bits are taken, and the
+value the error is measured against.
+
+Egress beat
+~~~~~~~~~~~
+
+``enc_tdata[127:0]`` holds the block and ``enc_tdata[191:128]`` the updated
+history record. ``enc_tuser`` is the block's tag. ``enc_tlast`` is set on the
+last beat of a frame to leave the macro.
+
+
+Colour conversion
+-----------------
+
+Each pixel is converted from BT.709 limited-range YCbCr to RGB8 with nine
+coefficients, 13-bit two's complement with 10 fractional bits (range -4.0 to
++3.999), set over APB. With y = Y - 16, u = Cb - 128 and v = Cr - 128 (the
+chroma sample of the pixel's quadrant):
+
+    sR = kRY y + kRU u + kRV v
+    sG = kGY y + kGU u + kGV v
+    sB = kBY y + kBU u + kBV v
+
+Each product is kept at its full 22 bits and each sum at 24 bits, so nothing
+is lost before the single rounding step. The sum has 10 fractional bits, and
+is rounded to an integer half to even, as the reference document
+"Fixed-point conversion for FPGA DSP" recommends in its section "Rounding:
+truncation is biased" (convergent rounding):
+
+    q = s >> 10 (arithmetic); f = s & 0x3FF
+    if f > 512, or f == 512 and q is odd: q = q + 1
+
+and then saturated to 0 to 255, as its section "Overflow: wrap or saturate"
+advises wherever a wide value leaves for a narrow output. The reset values
+of the coefficients are the BT.709 limited-range matrix:
+
+====  =====  ====  =====  ====  =====  ====  =====  ====
+kRY   kRU    kRV   kGY    kGU   kGV    kBY   kBU    kBV
+====  =====  ====  =====  ====  =====  ====  =====  ====
+1192  0      1836  1192   -218  -546   1192  2163   0
+====  =====  ====  =====  ====  =====  ====  =====  ====
+
+For example Y = 235, Cb = Cr = 128 gives sR = 1192 x 219 = 261,048, which is
+254.93 and rounds to 255. Y = 16, Cb = 16, Cr = 128 gives sB = 2163 x (-112)
+= -242,256, which saturates to 0.
+
+
+Error
+-----
+
+The error of a pixel against a colour is the sum of the squared differences
+of its three 8-bit components, at most 3 x 255^2 = 195,075 (18 bits). The
+error of a pixel against a palette is the least error over its four colours,
+and the index is the position of that colour. On equal errors the lower
+position wins. The error of a block is the sum of its 16 pixel errors, at
+most 3,121,200 (22 bits). A history record stores it saturated to 65,535.
+
+
+Reuse test
+----------
+
+The reuse test takes the endpoint set of the block's history record, builds
+its palette (both sub-block palettes for ETC2), finds each pixel's index and
+error against it, and sums the block error. The block is reused when all of
+these hold:
+
+* the frame's reuse is active (see Frame settings),
+* a history record was consumed for the block,
+* the record is reusable: for ETC2, the diff bit is 0, or every second base
+  lies in 0 to 31; for ASTC, v1 + v3 + v5 >= v0 + v2 + v4,
+* the block error is at or below the frame's threshold (22-bit compare).
+
+A reused block leaves with the record's endpoint set, the new indices and the
+new error. Every other block goes to full search.
+
+
+Full search
+-----------
+
+The candidate unit computes eight candidate endpoint sets from the block's
+pixels. Every candidate is scored with the same error measure as the reuse
+test, and the candidate with the least block error wins. On equal errors the
+lower-numbered candidate wins. The winner leaves with its endpoint set, its
+indices and its error.
+
+Block statistics, per channel (R, G, B):
+
+* min and max over the 16 pixels, range r = max - min,
+* sum over the 16 pixels, mean m16 = (sum + 8) >> 4,
+* sums over each half of 8 pixels, left (x = 0, 1), right (x = 2, 3), top
+  (y = 0, 1) and bottom (y = 2, 3), and the half mean m8 = (sum + 4) >> 3.
+
+The spread s is the largest of the three ranges.
+
+ETC2 candidates
+~~~~~~~~~~~~~~~
+
+Candidate c has flip f = c & 1 and table t = t0 + (c >> 1), where t0 = 0 if
+s < 24, 2 if s < 64 and 4 otherwise. Both sub-blocks use table t. The
+sub-blocks are left and right for f = 0 and top and bottom for f = 1, and
+their half means per channel are m1 and m2.
+
+* 5-bit bases: b1 = min(31, (m1 + 4) >> 3) and b2 = min(31, (m2 + 4) >> 3).
+  If d = b2 - b1 lies in -4 to 3 for every channel, the candidate is in
+  differential mode with R1' G1' B1' = b1 and the deltas d.
+* Otherwise it is in individual mode with c1 = min(15, (m1 + 8) >> 4) and
+  c2 = min(15, (m2 + 8) >> 4) per channel.
+
+Table codewords 1 and 2 are both t, and the flip bit is f. For example a
+flat grey block of value 100 has s = 0, t0 = 0, b1 = b2 = 13, so candidate 0
+is differential with bases 107, deltas 0 and table 0.
+
+ASTC candidates
+~~~~~~~~~~~~~~~
+
+Each candidate gives two colours P and Q per channel:
+
+===  ==========================================================
+c    P and Q
+===  ==========================================================
+0    P = min, Q = max
+1    P = min + (r >> 4), Q = max - (r >> 4)
+2    P = min + (r >> 3), Q = max - (r >> 3)
+3    P = min + (r >> 2), Q = max - (r >> 2)
+4    as 0, but red swapped: P.R = max.R, Q.R = min.R
+5    as 0, but green swapped: P.G = max.G, Q.G = min.G
+6    as 0, but blue swapped: P.B = max.B, Q.B = min.B
+7    P = Q = m16
+===  ==========================================================
+
+If Q.R + Q.G + Q.B >= P.R + P.G + P.B, endpoint 0 is P and endpoint 1 is
+Q. Otherwise endpoint 0 is Q and endpoint 1 is P. Then v0 = e0.R, v1 = e1.R,
+v2 = e0.G, v3 = e1.G, v4 = e0.B and v5 = e1.B.
+
+
+Frame settings
+--------------
+
+A frame's settings are its codec (ETC2 or ASTC), whether a history stream
+comes with it, whether reuse is enabled, the reuse threshold and the nine
+colour coefficients. Software writes them over APB and then sets the apply
+bit. The core takes them between frames through a handshake (below), so a
+frame never mixes two frames' settings.
+
+Reuse is active for a frame when reuse is enabled, a history stream comes
+with the frame, the frame is not the first frame after a core reset, and the
+frame's codec equals the previous frame's. A record of the other codec would
+decode to other colours, and after a core reset the previous codec is not
+known.
+
+A frame is open from the handshake of its first block until the last block of
+the frame (the one with ``pix_tlast``) has left on egress. While a frame is
+open after its last block was accepted, ``pix_tready`` stays low (the frame
+barrier). When no frame is open and an apply is pending, the core lowers
+``pix_tready``, takes the settings and raises ``pix_tready`` again. The same
+copy runs at every release of the core reset, so the core never runs on
+settings it has not copied. An acknowledged apply (``APPLY`` reads 0) governs
+the next frame whose first beat is accepted afterwards. An apply set after a
+frame's first beat was accepted waits until that frame has drained.
+
+Settings handshake
+~~~~~~~~~~~~~~~~~~
+
+The APB side holds the registers software writes, and a snapshot register
+without reset. The crossing is a four-phase handshake of two levels, each
+through a two-flop synchronizer:
+
+1. The core raises ``copy_req`` (clk domain).
+2. The APB side, seeing the request with ``copy_grant`` low, loads the
+   snapshot from the registers, clears the pending apply and raises
+   ``copy_grant``. While ``copy_grant`` is high, settings writes are
+   refused (``apb_pslverr``) and change nothing.
+3. The core, seeing ``copy_grant`` high, loads its active settings from the
+   snapshot and lowers ``copy_req``.
+4. The APB side, seeing the request low, lowers ``copy_grant``. The core
+   waits for ``copy_grant`` low before it raises ``pix_tready``.
+
+The snapshot changes only in step 2 and has no reset, so neither an APB write
+nor an APB reset can change it while the core copies it. An APB reset lowers
+``copy_grant``. If the core had not yet seen the grant, it keeps its request
+and gets a fresh snapshot once the APB side is out of reset. If it had, it has
+already copied. A new snapshot needs the APB side out of reset with its
+request synchronizer refilled, at least four ``apb_pclk`` edges after the
+reset was sampled, while the core copies within three ``clk`` edges of seeing
+the grant. The copy is therefore safe for any clock ratio down to equal
+frequencies.
+
+
+History stream
+--------------
+
+With a history stream present, exactly one record is consumed for each block
+of the frame, in order, whether reuse is active or not, so the stream stays
+aligned to the frames. Records wait in four 256 x 64 banks (1,024 records),
+filled and drained in rotation, and the next record is held in a head
+register so that the reuse path never waits for a RAM read. ``pix_tready``
+needs a valid head record, so a block never starts its reuse test without its
+record, and the result does not depend on stream timing.
+
+A 64-bit record has no spare bit, so each ``hist_tlast`` is kept in a list of
+up to four frame-end positions beside the banks. The last record of a frame
+is the one that came with ``hist_tlast``.
+
+* Early end: when the frame's last record is consumed by a block that is not
+  the frame's last block, the remaining blocks of the frame get no record and
+  go to full search. Nothing is discarded.
+* Late end: when the frame's last block consumes a record that is not its
+  frame's last, the records after it are discarded up to and including the
+  next record with ``hist_tlast``, before the next frame starts.
+
+Either case sets its sticky error bit in ``STATUS``. The media engine must not
+hold the history stream back until pixels are accepted, because a block waits
+for its record. A frame without a history stream consumes no records.
+
+
+Resets
+------
+
+Each clock domain has its own reset, ``rst_n`` for ``clk`` and
+``apb_presetn`` for ``apb_pclk``. Each is sampled by a two-flop synchronizer
+(``tce_reset_sync``) on its own clock, for assertion as well as for release,
+so every effect of a reset starts and ends on a clock edge of its domain.
+``scan_mode`` bypasses the synchronizers. Flops take the synchronized reset
+as a synchronous input. Every ready output (``pix_tready``, ``hist_tready``,
+``apb_pready``) is ANDed with its synchronizer's output, so no port accepts a
+transfer in the cycle in which the reset reaches the logic or while it lasts.
+Clock gate enables are forced on during reset, so the reset reaches every
+flop.
+
+**Core reset alone.** The whole pipeline, the search queue and the history
+banks are emptied. While it lasts ``pix_tready``, ``hist_tready`` and
+``enc_tvalid`` are low. ``rst_n`` is the reset of both ends of the pixel,
+history and egress streams: the media engine's stream sources drop their
+valid during it, and afterwards start both streams at a frame boundary. The
+APB registers keep their values. An APB access to a core-side register
+(``STATUS``) completes at once with ``apb_pslverr`` set. At reset release the
+core copies the settings through the handshake before ``pix_tready`` first
+rises, and the first frame after the reset runs with reuse inactive.
+
+**APB reset alone.** The APB registers return to their reset values and a
+pending apply is dropped. The core keeps the settings it is using. A copy in
+progress is not torn (see Settings handshake).
+
+The frame sideband register has no reset, so abutted instances chain
+``frame_in`` to ``frame_out`` even while one of them is in reset.
+
+
+Micro-architecture
+------------------
+
+The data flows from west to east: ingress, conversion and the reuse test in
+the west, the search queue and candidate unit in the middle, the lanes in
+the east half, and the packer and egress at the east edge.
+
+======================  ==================================================
+Module                  Function
+======================  ==================================================
+``tce``                 top level, wiring only
+``tce_pkg``             parameters (``LANES``) and field widths
+``tce_ingress``         beat register, frame barrier, free-slot counter,
+                        reuse credits, ``pix_tready``
+``tce_csc``             colour conversion, two pixels per cycle
+``tce_hist``            four history banks, frame-end list, head register,
+                        early and late end
+``tce_palette``         four colours from an endpoint set
+``tce_pixel_eval``      one pixel against a palette: 12 squared differences,
+                        least error and its index
+``tce_reuse``           palettes of the record, two ``tce_pixel_eval``,
+                        block error, reuse decision
+``tce_queue``           seven queue RAMs, pointers, read window
+``tce_cand``            statistics and the eight candidates of the next block
+``tce_lane``            one ``tce_pixel_eval`` with its pixel and palette
+                        select, instanced ``LANES`` times
+``tce_search``          lane sequencing, candidate error sums, winner
+``tce_pack``            ETC2 or ASTC block and history record
+``tce_egress``          result buffers, arbitration, packing, ``enc_`` stream
+``tce_regs``            APB registers, settings handshake, ``STATUS``
+``tce_frame_reg``       sideband register
+``tce_sram_1p``,        RAM wrappers
+``tce_sram_2p``
+``tce_clock_gate``      ICG wrapper (``ICGx1_ASAP7_75t_L``)
+``tce_sync``            two-flop synchronizer
+``tce_reset_sync``      reset synchronizer with scan bypass
+======================  ==================================================
+
+Reuse path
+~~~~~~~~~~
+
+Counted from the ingress handshake in cycle 0, the reuse path is planned at
+19 cycles against the limit of 22. A block enters at most every 8 cycles, so
+the reuse throughput is one block per 8 cycles.
+
+======  ==============================================================
+Cycle   Step
+======  ==============================================================
+1       beat register and block context (tag, record, flags)
+1-2     palettes of the record
+1-10    conversion of pixel pairs 0 to 7, three stages each
+4-13    squared errors, palette minimum, accumulation, pair by pair
+14      block error against the threshold, decision register
+15-17   result into the reuse buffer, two transport stages east
+18-19   arbitration, packing, egress register (``enc_tvalid`` in 19)
+======  ==============================================================
+
+Pair i holds pixels 2i and 2i + 1, which share a row and a chroma sample,
+and always lie in one ETC2 sub-block.
+
+Dispatch loop
+~~~~~~~~~~~~~
+
+The free-slot counter in ``tce_ingress`` starts at 128 after reset. Accepting
+a block takes a slot, a reuse pass gives it back, and a queue read gives it
+back through a pipeline register. ``pix_tready`` is a register loaded from
+the counter's next value (with the other conditions below). The decision
+register, the counter and the ready register sit together in the west, so
+this loop closes in one cycle, and it is never pipelined.
+
+``pix_tready`` rises only when all of these hold: the core is out of reset
+and holds copied settings, no settings copy is under way, the counter's next
+value is above zero, a reuse-buffer entry can be reserved, the history head is
+valid (or the frame needs no record), the frame barrier is down, and at least
+8 cycles have passed since the last accepted block.
+
+Search queue and window
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each queue entry is 448 bits across seven 128 x 64 RAMs: the 384 pixel bits
+in bits 383:0 and the tag in bits 403:384. A failed block is written in the
+cycle after its decision. The read window always holds two blocks, the
+current one that the lanes evaluate and the next one, read a block ahead.
+``tce_cand`` builds the next block's eight candidates and palettes while the
+lanes work on the current block, so the lanes never wait between blocks.
+
+Lanes work in evaluation order k = 16c + p (candidate c, pixel p). In each
+cycle lane l takes evaluation K + l, where K advances by L each cycle, so the
+128 evaluations of a block take 128/L cycles. Where L does not divide 128, a
+cycle spans the end of the current block and the start of the next. Each
+candidate keeps its running error sum and its 32 index bits. A best-so-far
+register takes a candidate's sum, indices and endpoints only on a strictly
+lower error, so ties go to the earlier candidate.
+
+Egress
+~~~~~~
+
+Reuse results wait in a four-entry buffer, and a block is accepted only with
+a reuse entry reserved for it. The reservation is returned at a failed
+decision, or when the result leaves. Search results wait in a two-entry
+buffer, and the search starts a block only with an entry reserved. Reuse
+results win arbitration. Low ``enc_tready`` therefore never drops a result
+or stalls a stage in the middle of a block. Results are packed after
+arbitration, in the stage before the egress register.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each unit and each lane has its own clock gate, enabled while the unit has
+work. Gates sit at taps of equal depth in the clock tree, and every register
+is below exactly one gating level. The gates' test enable is ``scan_en``.
+
+
+Sizing
+------
+
+Worst-case 4K120 needs 3840 x 2160 / 16 x 120 = 62.2 million blocks per
+second. At 1.485 GHz the reuse path gives 185.6 million, and full search
+1.485 G x L / 128, which is 92.8 million at L = 8 and 69.6 million at L = 6.
+Below L = 6, only a reuse rate above zero keeps up. L is set in ``tce_pkg``
+within 3 to 8 once the first synthesis gives the cell count, to come nearest
+80,000 placed instances.
+
+The macros take 4 x 16.72 x 42.00 + 7 x 8.36 x 33.60 = 4,775 um2. With about
+12,500 um2 of standard cells and 63% utilization the core is about 17,275 /
+0.63 = 27,400 um2, or 234 x 117 um at the required 2:1 aspect ratio.
+
+
+Floorplan
+---------
+
+The outline is a rectangle twice as wide as tall, sized for 63% utilization
+(standard cells and macros over the core) and fixed at RTL freeze. The
+coordinates below are for the estimated core of 234 x 117 um and scale with
+the final outline.
+
+============================================  ===========  ==========
+Region                                         x (um)       y (um)
+============================================  ===========  ==========
+History banks, two facing pairs, north edge    0 to 82      75 to 117
+Pixel, history and frame pins, west edge       0            0 to 73
+Ingress, conversion, reuse, dispatch loop      0 to 82      15 to 75
+Queue RAMs, three facing pairs and a single    82 to 172    83 to 117
+Read window and candidate unit                 82 to 172    65 to 83
+Lanes, below the window                        117 to 210   0 to 65
+Lanes, east of the queue                       172 to 234   76 to 117
+Winner, packer and egress, east edge           210 to 234   0 to 73
+APB registers and synchronizers                0 to 40      0 to 15
+============================================  ===========  ==========
+
+Both RAM types have all their pins on one edge (M4), so RAMs stand in facing
+pairs with a pin channel between them, at least 6 um wide for the history
+banks and 7 um for the queue RAMs, which holds the registers and hold buffers
+of the RAM pins. Soft blockages stand only at the channel mouths, so the
+placer does not fill the channels with unrelated logic. The window is
+broadcast east to the lanes with a register stage halfway.
+
+Every ``pix_`` pin and its ``enc_`` partner of the same field and bit sit at
+the same offset from the south edge, and so do ``frame_in[i]`` and
+``frame_out[i]``, so abutted instances line up. The history pins take their
+own band of the west edge. APB, scan and reset pins are on the south edge,
+and ``clk`` within 2 um of the southwest corner, where the media engine's
+clock spine ends.
+
+
+Clocking and power
+------------------
+
+``clk`` runs at 673.4 ps in the functional mode, ten times the 148.5 MHz video
+reference. ``apb_pclk`` runs at 5.0 ns and is asynchronous to ``clk``. In scan
+shift both run at 5.0 ns, with one chain set for each clock domain.
+
+The clock enters at the southwest corner. A buffered trunk runs to the middle
+of the die on M6 and M7, and balanced branches leave it for the west, middle
+and east regions. Every clock gate sits at a tap of equal depth, and
+registers that are never gated, the port registers among them, hang on taps
+of the same depth, so both edges see the same insertion. The RAM clock pins
+join the register tree. Insertion delay must stay at or below 380 ps at the
+slow corner and skew at or below 60 ps, and every register on a port path
+within 5% of the period (33.7 ps) of the mean arrival.
+
+Port budgets count from the mean clock arrival at the registers, because the
+SoC balances its tree to the latency that the Liberty views state. At
+673.4 ps less 20 ps of uncertainty, an input with a 270 ps budget leaves
+383 ps to its first register, and an output with a 300 ps budget leaves
+353 ps from its last register. So every port is registered next to its pin.
+
+Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps and a
+mesh on M8 and M9, with the supply pins on M9. M5 straps cross every RAM to
+reach its M4 supply pins. Static IR drop must stay at or below 2% per rail,
+with 1.5 mW for each 256 x 64 RAM and 1.2 mW for each 128 x 64 RAM.
