@@ -1,0 +1,32 @@
+# The tools of the flow and how each step calls them. The Makefile names none of them.
+
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+EQUIV_TOOL := eqcheck
+SIM_TOOL := poppy
+
+# Synthesis: OUT_DIR SDC THREADS RTL_FILES..
+SYNTHESIZE = $(SYNTH_TOOL) tools/synth.tcl
+
+# Layout: one script per stage, with the hooks below
+LAYOUT = FLOW_HOOK_DIR=tools/hooks $(LAYOUT_TOOL) -no_init -exit -threads $(THREADS)
+
+# Equivalence of the synthesized netlist with the RTL. The checker refuses paths through a
+# symbolic link and inputs in its own folder, so it runs in the real folder with its inputs one
+# level down. The scan outputs come off both sides, and scan_en is held low.
+EQUIV_WALL_S ?= 3600
+comma := ,
+EQUIV_LIBS = $(subst ' ','$(comma) ',$(strip $(patsubst %,'%',$(LIBERTY))))
+
+$(BUILD)/equiv/pass: $(BUILD)/synth/tce.v tools/equiv.yaml tools/drop_ports.py
+	rm -rf $(BUILD)/equiv && mkdir -p $(BUILD)/equiv/in
+	$(SYNTH_TOOL) ref --top tce $(LIBERTY:%=--lib %) --remove-port scan_out \
+	    -o $(BUILD)/equiv/in/ref.v $(RTL_FILES) > $(BUILD)/equiv/ref.log 2>&1
+	python3 tools/drop_ports.py scan_out < $(BUILD)/synth/tce.v > $(BUILD)/equiv/in/net.v
+	cp -r $(BUILD)/synth/stages $(BUILD)/equiv/in/stages
+	sed -e "s|@LIBS@|$(EQUIV_LIBS)|" -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@THREADS@|$(THREADS)|' \
+	    tools/equiv.yaml > $(BUILD)/equiv/job.yaml
+	cd "$$(realpath $(BUILD)/equiv)" && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 \
+	    || { tail -30 run.log; exit 1; }
+	tail -5 $(BUILD)/equiv/run.log
+	touch $@
