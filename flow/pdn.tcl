@@ -1,0 +1,43 @@
+# Power grid: M1 and M2 rails, M5 and M6 straps, an M8 and M9 mesh with the block's pins on M9
+source [file join [file dirname [info script]] setup.tcl]
+set out_dir $::env(FLOW_STAGE_DIR)
+read_db $::env(FLOW_STAGE_IN)
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
+# Each M8 strap is centred in a gap between two M6 pairs, the two nets half a mesh pitch apart.
+# pdngen keeps 1 um from a wide M8 strap to the pads of the stacked vias from M6 to M9, and a pair
+# of straps in one gap would block half of them.
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
+    -pitch $mesh_pitch -offset 3.405
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing 1.0 -pitch $mesh_pitch -offset 2.00
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Cut pitches on the upper vias meet the kit's via spacing, which pdngen's default arrays break.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# RAM grids
+# M5 straps cross every RAM to reach its M4 supply pins and meet the core's M6 straps above.
+define_pdn_grid -name rams -voltage_domains CORE -macro -cells [join $macro_masters |] -halo $macro_halo
+add_pdn_stripe -grid rams -layer M5 -width 0.12 -spacing 0.072 -pitch 3.0 -offset 0.500
+add_pdn_connect -grid rams -layers {M4 M5}
+add_pdn_connect -grid rams -layers {M5 M6}
+
+file delete -force $out_dir/pdn_failed_vias.rpt
+pdngen -failed_via_report $out_dir/pdn_failed_vias.rpt
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $out_dir/pdn.odb

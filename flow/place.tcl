@@ -1,0 +1,42 @@
+# Placement with timing repair, at SS under the functional constraints
+source [file join [file dirname [info script]] setup.tcl]
+set out_dir $::env(FLOW_STAGE_DIR)
+read_db $::env(FLOW_STAGE_IN)
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+# Repairs keep each cell's threshold voltage, so the share of SLVT cells stays where synthesis set it,
+# under the specification's limit.
+set_opt_config -keep_sizing_vt 1
+
+# Port buffers
+buffer_ports -inputs -outputs
+
+# Global placement
+global_placement -timing_driven -routability_driven -density $place_density
+
+# Slew, load and fanout
+estimate_parasitics -placement
+repair_design
+flow_hook after_repair_design
+detailed_placement
+
+# Setup repair
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $out_dir/timing.rpt
+report_tns -max -digits 1 >> $out_dir/timing.rpt
+report_worst_slack -min -digits 1 >> $out_dir/timing.rpt
+report_checks -path_delay max -group_path_count 10 -format end >> $out_dir/timing.rpt
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $out_dir/worst_paths.rpt
+report_design_area > $out_dir/area.rpt
+flow_hook after_place
+
+write_db $out_dir/place.odb
+write_def $out_dir/placed.def

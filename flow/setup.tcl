@@ -1,0 +1,23 @@
+# Technology, cells, RAMs and settings for every stage
+source [file join [file dirname [info script]] settings.tcl]
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour $cell_flavours {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach master $macro_masters {
+    read_lef $platform/lef/$master.lef
+}
+
+# Liberty at SS, as the Makefile lists it for every step
+foreach lib $::env(FLOW_LIBERTY) {
+    read_liberty $lib
+}
+
+# Hooks: a tool's own commands at named points of a stage, from the folder that FLOW_HOOK_DIR names
+proc flow_hook {name} {
+    if {[info exists ::env(FLOW_HOOK_DIR)] && [file exists $::env(FLOW_HOOK_DIR)/$name.tcl]} {
+        uplevel #0 [list source $::env(FLOW_HOOK_DIR)/$name.tcl]
+    }
+}
