@@ -78,7 +78,7 @@ module tce_cand
     end
   end
 
-  // row minimum, maximum and half sums
+  // row reduction
   always_comb begin
     row_pixels = '0;
     for (int r = 0; r < 4; r++) begin
@@ -266,7 +266,7 @@ module tce_cand
     endpoints <= candidates;
   end
 
-  // palettes, two candidates a cycle
+  // palettes of candidate pairs
   assign pair = 2'(step - STEP_FIRST_PAIR);
 
   always_ff @(posedge cand_clk) begin

@@ -67,7 +67,7 @@ module tce_palette
     assign base_5bit = sub_block ? field[7:3] + delta : field[7:3];
     assign base = differential ? {base_5bit, base_5bit[4:2]} : {nibble, nibble};
 
-    // ETC2 colours, clamped to 0 to 255
+    // clamped ETC2 colours
     assign plus_a = {1'b0, base} + {1'b0, modifier_a};
     assign plus_b = {1'b0, base} + {1'b0, modifier_b};
     assign minus_a = {1'b0, base} - {1'b0, modifier_a};
@@ -77,7 +77,7 @@ module tce_palette
     assign etc2_palette[48+8*ch +: 8] = minus_a[8] ? 8'd0 : minus_a[7:0];
     assign etc2_palette[72+8*ch +: 8] = minus_b[8] ? 8'd0 : minus_b[7:0];
 
-    // ASTC interpolation at weights 0, 21, 43 and 64
+    // interpolated ASTC colours
     assign low = endpoints[47-16*ch -: 8];
     assign high = endpoints[39-16*ch -: 8];
     assign weighted_low = 14'd43 * {6'd0, low} + 14'd21 * {6'd0, high};

@@ -52,7 +52,7 @@ module tce_pixel_eval
     end
   end
 
-  // least error, ties to the lower position
+  // least error and its index
   assign low_wins_01 = colour_error[0] <= colour_error[1];
   assign low_wins_02 = colour_error[0] <= colour_error[2];
   assign low_wins_03 = colour_error[0] <= colour_error[3];

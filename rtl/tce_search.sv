@@ -98,7 +98,7 @@ module tce_search
     end
   end
 
-  // window register stage toward the lanes
+  // window stage toward the lanes
   always_ff @(posedge clk) begin
     window_pixels[BLOCK_RGB_W-1:0] <= win_cur[BLOCK_RGB_W-1:0];
     window_tag <= win_cur[ENTRY_W-1:BLOCK_RGB_W];
@@ -176,7 +176,7 @@ module tce_search
       end
     end
 
-    // lane errors in groups of four
+    // lane error groups
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
       always_comb begin
         group_sum[g] = '0;
@@ -306,7 +306,7 @@ module tce_search
       end
     end
 
-    // lane errors by candidate parity, in groups of four
+    // lane errors by candidate parity
     always_comb begin
       for (int slot = 0; slot < 2; slot++) begin
         for (int g = 0; g < GROUPS; g++) begin
