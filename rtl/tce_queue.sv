@@ -15,7 +15,6 @@ module tce_queue
   input  logic [BLOCK_RGB_W-1:0] dec_pixels,
   input  logic [TAG_W-1:0]       dec_tag,
 
-  output logic                   win_cur_valid,
   output logic [ENTRY_W-1:0]     win_cur,
   output logic                   win_next_valid,
   output logic [ENTRY_W-1:0]     win_next,
@@ -105,12 +104,8 @@ module tce_queue
   // Read window
   always_ff @(posedge unit_clk) begin
     if (!rst_sync_n) begin
-      win_cur_valid <= 1'b0;
       win_next_valid <= 1'b0;
     end else begin
-      if (win_advance) begin
-        win_cur_valid <= win_next_valid;
-      end
       if (refill) begin
         win_next_valid <= 1'b1;
       end else if (win_advance) begin

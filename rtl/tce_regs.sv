@@ -63,6 +63,7 @@ module tce_regs
   // APB access state
   logic [9:0]            access_word;
   logic                  access_write;
+  logic                  access_taken;
   logic                  response_ready;
   logic                  response_error;
   logic [31:0]           read_data;
@@ -172,7 +173,7 @@ module tce_regs
   end
 
   // Access phase
-  logic setup;
+  logic start;
   logic complete;
   logic access_setting;
   logic lock_error;
@@ -181,7 +182,9 @@ module tce_regs
   logic snapshot_load;
   logic [3:0] access_coef_index;
 
-  assign setup = apb_psel & ~apb_penable;
+  // A transfer is taken in its setup phase, or in its access phase when its setup
+  // phase fell in the last cycles of an APB reset.
+  assign start = apb_psel & ~access_taken;
   assign complete = apb_psel & apb_penable & response_ready;
   assign access_setting = access_word == WORD_CTRL || access_word == WORD_THRESHOLD
                           || (access_word >= WORD_COEF_FIRST && access_word <= WORD_COEF_LAST);
@@ -200,6 +203,7 @@ module tce_regs
     if (!apb_rst_sync_n) begin
       access_word <= '0;
       access_write <= 1'b0;
+      access_taken <= 1'b0;
       response_ready <= 1'b0;
       response_error <= 1'b0;
       read_data <= '0;
@@ -208,10 +212,12 @@ module tce_regs
       status_clear <= '0;
     end else begin
       if (complete) begin
+        access_taken <= 1'b0;
         response_ready <= 1'b0;
       end
 
-      if (setup) begin
+      if (start) begin
+        access_taken <= 1'b1;
         access_word <= word;
         access_write <= apb_pwrite;
         read_data <= read_value;
