@@ -109,11 +109,11 @@ $(BUILD)/place/placed.png: $(BUILD)/place/placed.def flow/picture.tcl
 check-floorplan: $(BUILD)/place/placed.def
 	python3 scripts/check_floorplan.py $< flow/settings.tcl
 
-# The same check on a placed design that breaks it, which must fail
+# The same check on a placed design that breaks it, which must fail: exit code 1, not 0 and not 2
 check-floorplan-bad:
-	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def flow/settings.tcl; then \
-	    echo "check-floorplan-bad: the check passed a design that breaks the floorplan"; exit 1; \
-	else echo "check-floorplan-bad: the check failed, as it must"; fi
+	@python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def flow/settings.tcl; status=$$?; \
+	if [ $$status -eq 1 ]; then echo "check-floorplan-bad: the check failed, as it must"; \
+	else echo "check-floorplan-bad: the check ended with $$status on a design that breaks the floorplan"; exit 1; fi
 
 # Equivalence of the synthesized netlist with the RTL
 equiv: $(BUILD)/equiv/pass
