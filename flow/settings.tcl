@@ -38,7 +38,7 @@ set mesh_width 1.6
 # Scan
 set scan_chains 16
 set scan_flop_master SDFH
-set scan_excluded {*_sync.stage_q* u_core_rst.stage_q* u_apb_rst.stage_q*}
+set scan_excluded {*.first_stage* *.second_stage*}
 
 # Routing layers
 set signal_layers M2-M7
