@@ -13,19 +13,21 @@ LAYOUT = FLOW_HOOK_DIR=tools/hooks $(LAYOUT_TOOL) -no_init -exit -threads $(THRE
 
 # Equivalence of the synthesized netlist with the RTL. The checker refuses paths through a
 # symbolic link and inputs in its own folder, so it runs in the real folder with its inputs one
-# level down. The scan outputs come off both sides, and scan_en is held low.
+# level down. The scan outputs come off both sides, and scan_en is held low. Where the reference's
+# findings show values that the RTL leaves open, an x of the reference may take any value.
 EQUIV_WALL_S ?= 3600
 comma := ,
 EQUIV_LIBS = $(subst ' ','$(comma) ',$(strip $(patsubst %,'%',$(LIBERTY))))
 
 $(BUILD)/equiv/pass: $(BUILD)/synth/tce.v tools/equiv.yaml tools/drop_ports.py
 	rm -rf $(BUILD)/equiv && mkdir -p $(BUILD)/equiv/in
-	$(SYNTH_TOOL) ref --top tce $(LIBERTY:%=--lib %) --remove-port scan_out \
+	$(SYNTH_TOOL) ref --top tce $(LIBERTY:%=--lib %) --remove-port scan_out --findings $(BUILD)/equiv/findings.txt \
 	    -o $(BUILD)/equiv/in/ref.v $(RTL_FILES) > $(BUILD)/equiv/ref.log 2>&1
 	python3 tools/drop_ports.py scan_out < $(BUILD)/synth/tce.v > $(BUILD)/equiv/in/net.v
 	cp -r $(BUILD)/synth/stages $(BUILD)/equiv/in/stages
+	golden_x=free; grep -qE '^(x|undriven|full_case|parallel_case)\b' $(BUILD)/equiv/findings.txt && golden_x=dont_care; \
 	sed -e "s|@LIBS@|$(EQUIV_LIBS)|" -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@THREADS@|$(THREADS)|' \
-	    tools/equiv.yaml > $(BUILD)/equiv/job.yaml
+	    -e "s|@GOLDEN_X@|$$golden_x|" tools/equiv.yaml > $(BUILD)/equiv/job.yaml
 	cd "$$(realpath $(BUILD)/equiv)" && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 \
 	    || { tail -30 run.log; exit 1; }
 	tail -5 $(BUILD)/equiv/run.log
