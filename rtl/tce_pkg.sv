@@ -3,7 +3,7 @@ package tce_pkg;
 
   // Search lanes
   localparam int LANES = 8;
-  localparam int PIXEL_EVAL_LATENCY = 2;
+  localparam int PIXEL_EVAL_LATENCY = 3;
 
   // Block and result fields
   localparam int TAG_W = 20;

@@ -30,9 +30,9 @@ module tce_reuse
   output logic [RESULT_W-1:0]    dec_result
 );
 
-  // The evaluators register their inputs as their first stage, so a pair's result comes
-  // PIXEL_EVAL_LATENCY + 1 cycles after the pair is presented.
-  localparam int DELAY = PIXEL_EVAL_LATENCY + 1;
+  // The evaluator's latency counts its input register, so a pair's result comes
+  // PIXEL_EVAL_LATENCY cycles after the pair is presented.
+  localparam int DELAY = PIXEL_EVAL_LATENCY;
 
   logic gated_clk;
   logic start_delayed;
