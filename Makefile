@@ -94,16 +94,18 @@ $(BUILD)/place/inputs.sum: $(BUILD)/scan/scan.odb flow/place.tcl flow/setup.tcl 
 
 $(BUILD)/place/placed.def: $(BUILD)/place/inputs.sum
 	$(call layout_stage,flow/place.tcl,$(@D),$(BUILD)/scan/scan.odb)
-	cat $(@D)/timing.rpt | head -3
+	cat $(@D)/setup_slack.rpt $(@D)/setup_tns.rpt $(@D)/hold_slack.rpt
 
 flow: place picture check-floorplan
 
 # Layout picture
 picture: $(BUILD)/place/placed.png
 
+# The picture is cut to 16 colours, which keeps it near 100 kB.
 $(BUILD)/place/placed.png: $(BUILD)/place/placed.def flow/picture.tcl
-	FLOW_DEF=$< FLOW_PICTURE=$@ $(PICTURE) flow/picture.tcl > $(BUILD)/place/picture.log 2>&1 \
+	FLOW_DEF=$< FLOW_PICTURE=$(@D)/placed_full.png $(PICTURE) flow/picture.tcl > $(BUILD)/place/picture.log 2>&1 \
 	    || { tail -20 $(BUILD)/place/picture.log; exit 1; }
+	convert $(@D)/placed_full.png -colors 16 $@
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/place/placed.def

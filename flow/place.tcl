@@ -30,11 +30,12 @@ check_placement -verbose
 
 # Reports
 estimate_parasitics -placement
-report_worst_slack -max -digits 1 > $out_dir/timing.rpt
-report_tns -max -digits 1 >> $out_dir/timing.rpt
-report_worst_slack -min -digits 1 >> $out_dir/timing.rpt
-report_checks -path_delay max -group_path_count 10 -format end >> $out_dir/timing.rpt
-report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $out_dir/worst_paths.rpt
+report_worst_slack -max -digits 1 > $out_dir/setup_slack.rpt
+report_tns -max -digits 1 > $out_dir/setup_tns.rpt
+report_worst_slack -min -digits 1 > $out_dir/hold_slack.rpt
+report_checks -path_delay max -group_path_count 10 -format end > $out_dir/endpoints.rpt
+report_checks -path_delay max -path_group clk -group_path_count 10 \
+    -fields {fanout cap slew} -digits 1 > $out_dir/worst_paths.rpt
 report_design_area > $out_dir/area.rpt
 flow_hook after_place
 
