@@ -41,3 +41,8 @@ flow_hook after_place
 
 write_db $out_dir/place.odb
 write_def $out_dir/placed.def
+
+# Congestion
+# A global route of the placed design, for its overflow and the load at the channel mouths. The
+# saved database and DEF come from before it.
+global_route -allow_congestion -verbose -congestion_report_file $out_dir/congestion.rpt
