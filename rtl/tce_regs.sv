@@ -180,7 +180,6 @@ module tce_regs
   logic accepted;
   logic apply_write;
   logic snapshot_load;
-  logic [3:0] access_coef_index;
 
   // A transfer is taken in its setup phase, or in its access phase when its setup
   // phase fell in the last cycles of an APB reset.
@@ -191,7 +190,6 @@ module tce_regs
   assign lock_error = access_write & access_setting & (pending_apb | copy_grant);
   assign accepted = complete & access_write & ~response_error & ~lock_error;
   assign apply_write = accepted & access_word == WORD_APPLY & apb_pwdata[0];
-  assign access_coef_index = 4'(access_word - WORD_COEF_FIRST);
   assign snapshot_load = request_seen & ~copy_grant;
 
   assign apb_prdata = read_data;
@@ -266,8 +264,10 @@ module tce_regs
       if (access_word == WORD_THRESHOLD) begin
         threshold_apb <= apb_pwdata[THRESH_W-1:0];
       end
-      if (access_word >= WORD_COEF_FIRST && access_word <= WORD_COEF_LAST) begin
-        coef_apb[COEF_W*access_coef_index +: COEF_W] <= apb_pwdata[COEF_W-1:0];
+      for (int i = 0; i < 9; i++) begin
+        if (access_word == WORD_COEF_FIRST + 10'(i)) begin
+          coef_apb[COEF_W*i +: COEF_W] <= apb_pwdata[COEF_W-1:0];
+        end
       end
     end
   end
