@@ -20,7 +20,7 @@ include tools/tools.mk
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
-.PHONY: all synth synth-units floorplan pdn scan place flow picture check-floorplan check-floorplan-bad equiv early clean FORCE
+.PHONY: all ci ci-flow synth synth-units floorplan pdn scan place flow picture check-floorplan check-floorplan-bad equiv early clean FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -123,6 +123,12 @@ equiv: $(BUILD)/equiv/pass
 # Constraints and taps on the placed design
 early: $(BUILD)/place/placed.def
 	signoff run signoff/tce.toml --early $<
+
+# Continuous integration: the bench and the flow as far as it goes, with the checks on both
+ci: ci-flow
+	signoff run signoff/tce.toml --only lock,design,bench
+
+ci-flow: flow check-floorplan-bad equiv early
 
 clean:
 	rm -rf $(BUILD)
