@@ -209,7 +209,11 @@ module tce_search
     always_ff @(posedge clk) begin
       if (stage_valid[SUM_STAGE]) begin
         candidate_sum <= (part == '0 ? '0 : candidate_sum) + lanes_total;
-        candidate_indices[2*LANES*part +: 2*LANES] <= lane_indices;
+        for (int slice = 0; slice < 16 / LANES; slice++) begin
+          if (part == PART_W'(slice)) begin
+            candidate_indices[2*LANES*slice +: 2*LANES] <= lane_indices;
+          end
+        end
       end
       candidate_number <= 3'(stage_count[SUM_STAGE] >> PART_W);
     end
