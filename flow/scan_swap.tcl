@@ -18,7 +18,8 @@ proc excluded {name} {
 
 # The ASAP7 scan flop SDFH stores D when SE is low and has only QN, like the DFFHQN it replaces,
 # so the function and polarity of every flop stay as synthesized. Its drive follows the flop's.
-# The instance is made anew under its old name, since the masters differ in pins.
+# The instance is made anew under its old name, since the masters differ in pins. SI stays open
+# until the chains are stitched.
 set scan_enable [$block findNet scan_en]
 set swapped 0
 set kept {}

@@ -30,7 +30,6 @@ set clock_pin_x 1.0
 set scan_pin_x {45.0 200.0}
 
 # Power grid
-set rail_pitch 0.54
 set strap_pitch 5.4
 set mesh_pitch 21.6
 set mesh_width 1.6
