@@ -6,7 +6,7 @@ SIM_TOOL ?= poppy
 SIM_THREADS ?= 4
 CHECK_TIMEOUT ?= 900
 
-.PHONY: check-reset check-reset-bad check-scan check-scan-bad check-views check-views-bad
+.PHONY: check-reset check-reset-bad check-scan check-scan-bad check-views check-views-bad check-targets check-targets-bad
 
 # Kit cell models
 # The kit models its cells in RVT only. The netlists use LVT and SLVT, whose function is the same,
@@ -63,7 +63,8 @@ check-reset-bad: $(BUILD)/synth/tce.v $(CHECKS)/cells/cells.v
 	@echo "check-reset-bad: both bad inputs fail on pix_tready, as they must"
 
 # Scan shift check on the stitched layout, DEF or netlist, and the flow's chain list
-SCAN_DESIGN ?= $(BUILD)/place/placed.def
+FINAL_DEF ?= $(BUILD)/eco/final.def
+SCAN_DESIGN ?= $(FINAL_DEF)
 SCAN_CHAINS ?= $(BUILD)/stitch/scan_chains.txt
 SCAN_SIMULATOR = $(SIM_NETLIST) --top scan_shift_tb
 
@@ -82,3 +83,53 @@ check-scan-bad: $(SCAN_DESIGN) $(CHECKS)/cells/cells.v
 	if [ $$status -eq 1 ] && grep -q '^ *3 .* FAIL' $(SCAN_BAD)/check.log && grep -q '15 of 16 chains pass' $(SCAN_BAD)/check.log; \
 	then echo "check-scan-bad: the cut chain fails, as it must"; \
 	else echo "check-scan-bad: the check ended with $$status on a cut chain"; exit 1; fi
+
+# Timing views against flat timing of the layout with its parasitics, one corner a session
+VIEW_DIR ?= $(BUILD)/views
+VIEWS ?= ss=$(VIEW_DIR)/tce_ss.lib tt=$(VIEW_DIR)/tce_tt.lib ff=$(VIEW_DIR)/tce_ff.lib
+VIEWS_DESIGN ?= $(VIEW_DIR)/tce.v
+VIEWS_SPEF ?= $(VIEW_DIR)/tce.spef
+VIEW_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+corner_liberty = $(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(VIEW_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib.gz)) \
+	$(VIEW_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+	$(VIEW_LIB_DIR)/fakeram_256x64.lib $(VIEW_LIB_DIR)/fakeregfile_128x64.lib
+VIEW_CORNER_LIBS = --libs ss="$(call corner_liberty,SS)" --libs tt="$(call corner_liberty,TT)" --libs ff="$(call corner_liberty,FF)"
+
+check-views:
+	@python3 scripts/check_views.py --design $(VIEWS_DESIGN) --spef $(VIEWS_SPEF) --out $(CHECKS)/views \
+	    $(addprefix --view ,$(VIEWS)) $(VIEW_CORNER_LIBS)
+
+# Bad input: the SS view with the setup arc of pix_tvalid 20 ps late and the latency of apb_pclk
+# left out. The check must find both.
+VIEWS_BAD := $(CHECKS)/views_bad
+VIEW_SS ?= $(patsubst ss=%,%,$(filter ss=%,$(VIEWS)))
+
+check-views-bad:
+	rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
+	python3 tests/cases/view_skew_arc.py $(VIEW_SS) pix_tvalid $(VIEWS_BAD)/tce_ss.lib
+	@python3 scripts/check_views.py --design $(VIEWS_DESIGN) --spef $(VIEWS_SPEF) --out $(VIEWS_BAD) \
+	    --view ss=$(VIEWS_BAD)/tce_ss.lib $(VIEW_CORNER_LIBS) > $(VIEWS_BAD)/check.log; status=$$?; cat $(VIEWS_BAD)/check.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL pix_tvalid setup against clk' $(VIEWS_BAD)/ss/failures.txt \
+	    && grep -q '^FAIL apb_pclk states no' $(VIEWS_BAD)/ss/failures.txt; \
+	then echo "check-views-bad: the skewed arc and the missing latency fail, as they must"; \
+	else echo "check-views-bad: the check ended with $$status on a bad view"; exit 1; fi
+
+# Targets that sign-off leaves out, on the final layout and its abstract: Vt mix, clock gating and
+# the west and east pin pairs
+TARGETS_DEF ?= $(FINAL_DEF)
+TARGETS_LEF ?= $(VIEW_DIR)/tce.lef
+
+check-targets: $(TARGETS_DEF) $(BUILD)/synth/tce.v
+	python3 scripts/check_targets.py $(TARGETS_DEF) $(TARGETS_LEF) $(BUILD)/synth/tce.v
+
+# Bad inputs: LVT logic made SLVT, one gate without its enable, one east pin moved. Each must fail.
+TARGETS_BAD := $(CHECKS)/targets_bad
+
+check-targets-bad: $(TARGETS_DEF) $(BUILD)/synth/tce.v
+	rm -rf $(TARGETS_BAD) && mkdir -p $(TARGETS_BAD)
+	python3 tests/cases/targets_bad.py $(TARGETS_DEF) $(TARGETS_LEF) $(TARGETS_BAD)/bad.def $(TARGETS_BAD)/bad.lef
+	@python3 scripts/check_targets.py $(TARGETS_BAD)/bad.def $(TARGETS_BAD)/bad.lef $(BUILD)/synth/tce.v \
+	    > $(TARGETS_BAD)/check.log; status=$$?; grep -v '^       ' $(TARGETS_BAD)/check.log; \
+	if [ $$status -eq 1 ] && [ $$(grep -cE '^FAIL (SLVT share|gate enables driven|abstract pin pairs) ' $(TARGETS_BAD)/check.log) -eq 3 ]; \
+	then echo "check-targets-bad: the three faults fail, as they must"; \
+	else echo "check-targets-bad: the check ended with $$status on the bad layout"; exit 1; fi
