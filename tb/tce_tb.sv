@@ -14,6 +14,8 @@ module tce_tb;
   localparam int ERROR_LIMIT = 10;
   localparam int POLL_LIMIT = 20000;
   localparam int APB_WAIT_LIMIT = 400;
+  localparam int LEAD_RECORDS = 6;
+  localparam int LEAD_DELAY = 7;
 
   // Blocks that can sit inside the macro at once: queue slots, the read
   // window, both result buffers, the egress register and a few stages in
@@ -134,33 +136,40 @@ module tce_tb;
     return test_name == name;
   endfunction
 
-  // Random streams, one state for each process so that the order in which
-  // the simulator runs them does not change the draws
-  int unsigned random_pix;
-  int unsigned random_hist;
-  int unsigned random_ready;
-  int unsigned random_apb;
-  int unsigned random_sequence;
-  int unsigned random_frame;
+  // Random streams, one for each process so that the order in which the
+  // simulator runs them does not change the draws
+  localparam int STREAM_PIX = 0;
+  localparam int STREAM_HIST = 1;
+  localparam int STREAM_READY = 2;
+  localparam int STREAM_APB = 3;
+  localparam int STREAM_SEQUENCE = 4;
+  localparam int STREAM_FRAME = 5;
 
-  function automatic int unsigned next_random(inout int unsigned state);
+  int unsigned random_state [6];
+
+  function automatic int unsigned xorshift(input int unsigned value);
+    int unsigned state;
+    state = value;
     state ^= state << 13;
     state ^= state >> 17;
     state ^= state << 5;
     return state;
   endfunction
 
-  function automatic int pick(inout int unsigned state, input int low, input int high);
-    int unsigned draw;
-    draw = next_random(state);
-    return low + int'(draw % unsigned'(high - low + 1));
+  function automatic int unsigned draw(input int stream);
+    random_state[stream] = xorshift(random_state[stream]);
+    return random_state[stream];
+  endfunction
+
+  function automatic int pick(input int stream, input int low, input int high);
+    return low + int'(draw(stream) % unsigned'(high - low + 1));
   endfunction
 
   function automatic int unsigned seed_stream(input int unsigned stream);
     int unsigned state;
     state = 32'h9E37_79B9 ^ (unsigned'(seed) * 32'h85EB_CA6B) ^ (stream * 32'hC2B2_AE35);
     if (state == 0) state = 32'h1234_5678;
-    repeat (4) void'(next_random(state));
+    repeat (4) state = xorshift(state);
     return state;
   endfunction
 
@@ -280,6 +289,8 @@ module tce_tb;
   int  hist_gap = 0;
 
   int  source_reset_edges = 0;
+  longint source_cycle = 0;
+  longint lead_release = 0;
 
   // Egress sink
   bit  backpressure_low = 0;
@@ -307,32 +318,32 @@ module tce_tb;
   function automatic int pix_gap_draw();
     int r;
     if (!random_timing) return 0;
-    r = pick(random_pix, 0, 99);
+    r = pick(STREAM_PIX, 0, 99);
     if (r < 65) return 0;
-    if (r < 90) return pick(random_pix, 1, 8);
-    return pick(random_pix, 9, 60);
+    if (r < 90) return pick(STREAM_PIX, 1, 8);
+    return pick(STREAM_PIX, 9, 60);
   endfunction
 
   function automatic int hist_gap_draw();
     int r;
     if (is_test("hist_timing")) begin
-      r = pick(random_hist, 0, 99);
+      r = pick(STREAM_HIST, 0, 99);
       if (r < 30) return 0;
-      if (r < 85) return pick(random_hist, 1, 12);
-      return pick(random_hist, 13, 90);
+      if (r < 85) return pick(STREAM_HIST, 1, 12);
+      return pick(STREAM_HIST, 13, 90);
     end
     if (random_timing) begin
-      r = pick(random_hist, 0, 99);
+      r = pick(STREAM_HIST, 0, 99);
       if (r < 70) return 0;
-      if (r < 92) return pick(random_hist, 1, 6);
-      return pick(random_hist, 7, 40);
+      if (r < 92) return pick(STREAM_HIST, 1, 6);
+      return pick(STREAM_HIST, 7, 40);
     end
     return 0;
   endfunction
 
   function automatic int hist_start_draw();
-    if (is_test("hist_timing")) return pick(random_hist, 0, 80);
-    if (random_timing) return pick(random_hist, 0, 20);
+    if (is_test("hist_timing")) return pick(STREAM_HIST, 0, 80);
+    if (random_timing) return pick(STREAM_HIST, 0, 20);
     return 0;
   endfunction
 
@@ -346,13 +357,25 @@ module tce_tb;
     return 1;
   endfunction
 
-  // Around an abort, keep history just ahead of the pixels so that
-  // hist_tvalid is high when the reset is asserted.
+  // History kept just ahead of the pixels. Around an abort this keeps
+  // hist_tvalid high when the reset is asserted. In the runs that share the
+  // workload's timing, each record is offered seven cycles after a pixel
+  // handshake, one cycle before the next block can be taken, and six records
+  // ahead of it. Its write then lands on the bank that the head refill of
+  // that block reads, which is the conflict the history banks must resolve.
+  function automatic int hist_lead();
+    if (is_test("reset_core") && frame_aborted(hist_frame)) return 2;
+    if (is_test("codec_switch") || is_test("reuse_onoff") || is_test("ties")) return LEAD_RECORDS;
+    return 0;
+  endfunction
+
   function automatic bit hist_lead_allows();
-    if (!is_test("reset_core")) return 1;
-    if (!frame_aborted(hist_frame)) return 1;
-    if (hist_frame != pix_frame) return 1;
-    return hist_next < pix_next + 2;
+    int lead;
+    lead = hist_lead();
+    if (lead == 0 || hist_frame < pix_frame) return 1;
+    if (hist_frame > pix_frame) return hist_next < lead;
+    if (lead == LEAD_RECORDS && source_cycle < lead_release) return hist_next < pix_next + lead - 1;
+    return hist_next < pix_next + lead;
   endfunction
 
   // Stream sources and egress sink
@@ -366,7 +389,9 @@ module tce_tb;
     pix_transfer = pix_tvalid && pix_tready === 1'b1;
     hist_transfer = hist_tvalid && hist_tready === 1'b1;
 
+    source_cycle++;
     if (pix_transfer) begin
+      lead_release = source_cycle + LEAD_DELAY;
       pix_next++;
       if (pix_next >= frame_blocks(pix_frame)) begin
         pix_active = 0;
@@ -375,7 +400,7 @@ module tce_tb;
     end
     if (hist_transfer) hist_next++;
 
-    frame_in <= 16'(next_random(random_frame));
+    frame_in <= 16'(draw(STREAM_FRAME));
 
     // The media engine sees rst_n through two flops of its own, as the
     // macro does. It offers nothing new once rst_n is low and drops its
@@ -455,7 +480,7 @@ module tce_tb;
               || (!pix_active && backpressure_count >= 400)) begin
             if (backpressure_stalled >= 400) backpressure_full_events++;
             backpressure_low = 0;
-            backpressure_count = pick(random_ready, 20, 300);
+            backpressure_count = pick(STREAM_READY, 20, 300);
           end
         end else if (backpressure_count == 0) begin
           backpressure_low = 1;
@@ -467,10 +492,10 @@ module tce_tb;
       end else if (random_timing) begin
         if (ready_burst == 0) begin
           ready_level = !ready_level;
-          r = pick(random_ready, 0, 99);
-          if (ready_level) ready_burst = pick(random_ready, 1, 60);
-          else if (r < 90) ready_burst = pick(random_ready, 1, 30);
-          else ready_burst = pick(random_ready, 200, 900);
+          r = pick(STREAM_READY, 0, 99);
+          if (ready_level) ready_burst = pick(STREAM_READY, 1, 60);
+          else if (r < 90) ready_burst = pick(STREAM_READY, 1, 30);
+          else ready_burst = pick(STREAM_READY, 200, 900);
         end else begin
           ready_burst--;
         end
@@ -710,7 +735,7 @@ module tce_tb;
 
   // A point between two edges, away from both
   function automatic real between_edges(input real period);
-    return period * real'(pick(random_sequence, 20, 80)) / 100.0;
+    return period * real'(pick(STREAM_SEQUENCE, 20, 80)) / 100.0;
   endfunction
 
   // APB master
@@ -719,10 +744,10 @@ module tce_tb;
   function automatic int apb_gap_draw();
     int r;
     if (!random_timing) return 0;
-    r = pick(random_apb, 0, 99);
+    r = pick(STREAM_APB, 0, 99);
     if (r < 50) return 0;
-    if (r < 90) return pick(random_apb, 1, 3);
-    return pick(random_apb, 4, 12);
+    if (r < 90) return pick(STREAM_APB, 1, 3);
+    return pick(STREAM_APB, 4, 12);
   endfunction
 
   // Inputs change and outputs are taken between edges, so the order in which
@@ -904,7 +929,7 @@ module tce_tb;
         programmed_in_reset = 1;
       end
     end else begin
-      repeat (pick(random_sequence, 4, 40)) @(posedge clk);
+      repeat (pick(STREAM_SEQUENCE, 4, 40)) @(posedge clk);
     end
     @(posedge clk);
     #(between_edges(clk_period_ns));
@@ -977,7 +1002,7 @@ module tce_tb;
     apb_resets++;
     @(negedge apb_pclk);
     apb_drive(1'b0, 1'b0, 1'b0, ADDR_CTRL, 32'h0);
-    repeat (pick(random_sequence, 3, 8)) @(posedge apb_pclk);
+    repeat (pick(STREAM_SEQUENCE, 3, 8)) @(posedge apb_pclk);
     #(between_edges(2.0 * APB_HALF_NS));
     apb_presetn = 1'b1;
     registers = reset_settings();
@@ -1056,7 +1081,7 @@ module tce_tb;
     if (f > 0 && !after_abort) begin
       if (frame_core_reset(f) || is_test("hist_tlast")) drain(f - 1);
       else if (is_test("apply") && frame_program(f) && program_count % 2 == 1) drain(f - 1);
-      else if (random_timing && pick(random_sequence, 0, 1) == 1) drain(f - 1);
+      else if (random_timing && pick(STREAM_SEQUENCE, 0, 1) == 1) drain(f - 1);
     end
     if (is_test("hist_tlast")) check_status(f - 1);
 
@@ -1100,7 +1125,7 @@ module tce_tb;
   task automatic run_frame(input int f);
     int accepted;
     stage = $sformatf("frame %0d", f);
-    pix_start_delay = random_timing ? pick(random_sequence, 0, 120) : 0;
+    pix_start_delay = random_timing ? pick(STREAM_SEQUENCE, 0, 120) : 0;
     pix_start_frame = f;
     pix_start_request = 1;
     if (hist_gate < f) hist_gate = f;
@@ -1306,17 +1331,13 @@ module tce_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 0;
     random_timing = test_name.substr(0, 5) == "random";
     clk_period_ns = period_plusarg();
-    random_pix = seed_stream(1);
-    random_hist = seed_stream(2);
-    random_ready = seed_stream(3);
-    random_apb = seed_stream(4);
-    random_sequence = seed_stream(5);
-    random_frame = seed_stream(6);
+    for (int i = 0; i < 6; i++) random_state[i] = seed_stream(i + 1);
     registers = reset_settings();
     active = reset_settings();
     $display("test %s, case %s, seed %0d, clk period %0.4f ns", test_name, case_name, seed, clk_period_ns);
     load_vectors();
     open_egress_frame();
+    if (draw(STREAM_SEQUENCE) == draw(STREAM_SEQUENCE)) finish_failed("the random streams do not advance");
 
     // power-on reset, in either order in the random runs
     repeat (8) @(posedge apb_pclk);
@@ -1325,7 +1346,7 @@ module tce_tb;
       @(posedge clk);
       #(between_edges(clk_period_ns));
       rst_n = 1'b1;
-      repeat (pick(random_sequence, 1, 30)) @(posedge clk);
+      repeat (pick(STREAM_SEQUENCE, 1, 30)) @(posedge clk);
       @(posedge apb_pclk);
       #(between_edges(2.0 * APB_HALF_NS));
       apb_presetn = 1'b1;
@@ -1333,7 +1354,7 @@ module tce_tb;
       @(posedge apb_pclk);
       #(between_edges(2.0 * APB_HALF_NS));
       apb_presetn = 1'b1;
-      repeat (pick(random_sequence, 2, 10)) @(posedge clk);
+      repeat (pick(STREAM_SEQUENCE, 2, 10)) @(posedge clk);
       @(posedge clk);
       #(between_edges(clk_period_ns));
       rst_n = 1'b1;
