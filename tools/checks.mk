@@ -6,7 +6,7 @@ SIM_TOOL ?= poppy
 SIM_THREADS ?= 4
 CHECK_TIMEOUT ?= 900
 
-.PHONY: check-reset check-reset-bad check-scan check-scan-bad check-views check-views-bad check-targets check-targets-bad
+.PHONY: check-reset check-reset-final check-reset-bad check-scan check-scan-bad check-views check-views-bad check-targets check-targets-bad
 
 # Kit cell models
 # The kit models its cells in RVT only. The netlists use LVT and SLVT, whose function is the same,
@@ -42,12 +42,16 @@ define reset_run
 	[ $$verdict = $(3) ]
 endef
 
-RESET_NETLIST ?= $(BUILD)/synth/tce.v
 RESET_RTL := $(RTL_FILES) $(wildcard tb/models/*.sv)
+FINAL_NETLIST ?= $(BUILD)/eco/final.v
 
-check-reset: $(RESET_NETLIST) $(CHECKS)/cells/cells.v
+check-reset: $(BUILD)/synth/tce.v $(CHECKS)/cells/cells.v
 	$(call reset_run,rtl,$(RESET_RTL),pass)
-	$(call reset_run,netlist,$(NETLIST_MODELS) $(RESET_NETLIST),pass)
+	$(call reset_run,synthesized,$(NETLIST_MODELS) $(BUILD)/synth/tce.v,pass)
+
+# The final netlist has the chains stitched, so scan_out carries the last flop of each chain.
+check-reset-final: $(FINAL_NETLIST) $(CHECKS)/cells/cells.v
+	$(call reset_run,final,$(NETLIST_MODELS) $(FINAL_NETLIST),pass)
 
 # Bad inputs: the RTL with the ingress spacing counter out of reset, and a netlist whose
 # ingress ready flop loads its own output. Each must fail on pix_tready.
@@ -63,13 +67,12 @@ check-reset-bad: $(BUILD)/synth/tce.v $(CHECKS)/cells/cells.v
 	@echo "check-reset-bad: both bad inputs fail on pix_tready, as they must"
 
 # Scan shift check on the stitched layout, DEF or netlist, and the flow's chain list
-FINAL_DEF ?= $(BUILD)/eco/final.def
-SCAN_DESIGN ?= $(FINAL_DEF)
+SCAN_DESIGN ?= $(FINAL_NETLIST)
 SCAN_CHAINS ?= $(BUILD)/stitch/scan_chains.txt
 SCAN_SIMULATOR = $(SIM_NETLIST) --top scan_shift_tb
 
 check-scan: $(SCAN_DESIGN) $(CHECKS)/cells/cells.v
-	python3 scripts/check_scan.py --design $(SCAN_DESIGN) --chains $(SCAN_CHAINS) --out $(CHECKS)/scan \
+	@python3 scripts/check_scan.py --design $(SCAN_DESIGN) --chains $(SCAN_CHAINS) --out $(CHECKS)/scan \
 	    --simulator '$(SCAN_SIMULATOR)'
 
 # Bad input: chain 3 cut halfway. The check must fail on that chain alone.
@@ -87,8 +90,8 @@ check-scan-bad: $(SCAN_DESIGN) $(CHECKS)/cells/cells.v
 # Timing views against flat timing of the layout with its parasitics, one corner a session
 VIEW_DIR ?= $(BUILD)/views
 VIEWS ?= ss=$(VIEW_DIR)/tce_ss.lib tt=$(VIEW_DIR)/tce_tt.lib ff=$(VIEW_DIR)/tce_ff.lib
-VIEWS_DESIGN ?= $(VIEW_DIR)/tce.v
-VIEWS_SPEF ?= $(VIEW_DIR)/tce.spef
+VIEWS_DESIGN ?= $(FINAL_NETLIST)
+VIEWS_SPEF ?= $(BUILD)/eco/final.spef
 VIEW_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 corner_liberty = $(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(VIEW_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib.gz)) \
 	$(VIEW_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
@@ -116,7 +119,7 @@ check-views-bad:
 
 # Targets that sign-off leaves out, on the final layout and its abstract: Vt mix, clock gating and
 # the west and east pin pairs
-TARGETS_DEF ?= $(FINAL_DEF)
+TARGETS_DEF ?= $(BUILD)/eco/final.def
 TARGETS_LEF ?= $(VIEW_DIR)/tce.lef
 
 check-targets: $(TARGETS_DEF) $(BUILD)/synth/tce.v
