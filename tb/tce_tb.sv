@@ -969,13 +969,30 @@ module tce_tb;
   // In reset_core the next frame is already offered when the reset falls.
   // A block taken then is lost with the reset, and the frame is offered
   // again from its first block afterwards.
+  // A STATUS read that waits for the core when the core reset falls may
+  // end either way, but it must end, and with pslverr it reads 0.
+  task automatic status_across_reset();
+    logic [31:0] data;
+    logic error;
+    apb_access(1'b0, ADDR_STATUS, 32'h0, data, error, 0);
+    if (error === 1'b1 ? data !== 32'h0 : (data & 32'hFFFF_FEFC) !== 32'h0)
+      report_error($sformatf("STATUS read across a core reset: %h with pslverr %b", data, error));
+    watchdog_kick = 1;
+  endtask
+
   task automatic core_reset_between(input int next);
     if (is_test("reset_core")) begin
       pix_start_frame = next;
       pix_start_delay = 0;
       pix_start_request = 1;
       if (hist_gate < next) hist_gate = next;
-      core_reset_while_ready();
+      fork
+        status_across_reset();
+        begin
+          repeat (3) @(posedge apb_pclk);
+          core_reset_while_ready();
+        end
+      join
     end else begin
       @(posedge clk);
       #(between_edges(clk_period_ns));
