@@ -15,11 +15,14 @@ set_case_analysis 0 [get_ports scan_en]
 source [file join [file dirname [info script]] tce_interface.sdc]
 
 # Scan ports outside test
+# They carry the shift mode's budgets, so that every endpoint has a check in this mode too.
+source [file join [file dirname [info script]] tce_scan.sdc]
 # scan_in reaches only SI pins, which the scan_en case above deselects. Their setup arcs have no
-# when condition, so the path is cut here.
-set_false_path -from [get_ports scan_in*]
-# scan_out is observed by the tester in shift mode only and is left open in functional use.
-set_false_path -to [get_ports scan_out*]
+# when condition, and the shift budget can't be met at the functional period, so setup is cut
+# here. Hold stays, as in shift mode.
+set_false_path -setup -from [get_ports scan_in*]
+# scan_out is observed by the tester in shift mode only. Setup is cut for the same reason.
+set_false_path -setup -to [get_ports scan_out*]
 
 # Crossings and asynchronous resets
 source [file join [file dirname [info script]] tce_crossings.sdc]
