@@ -75,12 +75,22 @@ proc place_macro_row {master x0 x1 min_channel} {
     for {set i 0} {$i < $count} {incr i} {
         set inst [lindex $insts $i]
         set orient [expr {$i % 2 ? "R0" : "MY"}]
+        # The pins, 24 nm wide on the RAM's edge, go midway between two M5 tracks, or the router
+        # reaches them from M5 by vias whose M4 landings run into the RAM's supply stripes. Backs
+        # that no longer abut are kept the wide-metal spacing of M4 (72 nm) apart.
+        set pin_x [expr {$orient eq "R0" ? $x + 0.012 : $x + $mwidth - 0.012}]
+        set shift [expr {fmod(0.036 - fmod($pin_x, 0.048) + 0.096, 0.048)}]
+        while {$i > 0 && $i % 2 == 0 && $shift > 0.0005 && $shift < 0.072} {
+            set shift [expr {$shift + 0.048}]
+        }
+        set x [expr {round(($x + $shift) * 1000) / 1000.0}]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
         $inst setPlacementStatus FIRM
         if {$i % 2 == 0 && $i + 1 < $count} {
-            lappend channels [list [expr {$x + $mwidth}] $y [expr {$x + $mwidth + $channel}] $core_y1]
+            set channel_x0 [expr {$x + $mwidth}]
             set x [expr {$x + $mwidth + $channel}]
         } else {
+            if {$i % 2} { lappend channels [list $channel_x0 $y $x $core_y1] }
             set x [expr {$x + $mwidth}]
         }
     }

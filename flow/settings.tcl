@@ -43,7 +43,33 @@ set scan_excluded {*.first_stage* *.second_stage*}
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# Fill
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
 # Placement
 set place_density 0.70
 # Flops without a scan twin, asynchronous flops and latches stay out of every repair.
 set dont_use_cells {DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL*}
+
+# Clock tree
+# SLVT buffers throughout: they take about an eighth off the insertion delay, and the tree holds
+# well under 1% of the cells.
+set clock_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set trunk_cell BUFx16f_ASAP7_75t_SL
+set ungated_cell BUFx4_ASAP7_75t_SL
+set trunk_step 160.0
+set trunk_layers M6-M7
+# Regions of the branches, bounded in x on the plan's core: west, middle and east
+set clock_regions {0.0 82.0 172.0 234.0}
+# Clock wires are estimated as M5, whose resistance is well under the platform's mean.
+set clock_estimate_layer M5
+set clock_max_skew 40.0
+# Slew aimed at the register clock pins at SS, to keep the trees below the largest gates shallow
+set clock_max_slew 50.0
+set clock_cluster_diameter 40.0
+# Leaf nets whose registers are early get buffers at the root, one for each pad_delay they lack.
+set pad_cell BUFx4_ASAP7_75t_SL
+set pad_delay 22.0
+set hold_margin 10.0
+# Hold slack that the ECO on extracted wires keeps in hand
+set eco_hold_margin 5.0

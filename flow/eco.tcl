@@ -1,0 +1,90 @@
+# ECO on the routed database: the violations that extraction shows are repaired in place, and only
+# the nets that change are routed again.
+source [file join [file dirname [info script]] setup.tcl]
+set out_dir $::env(FLOW_STAGE_DIR)
+read_db $::env(FLOW_STAGE_IN)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set_opt_config -keep_sizing_vt 1
+set rules $platform/rcx_patterns.rules
+
+# Violations on extracted wires, which reach the timer through their SPEF file
+extract_parasitics -ext_model_file $rules
+write_spef $out_dir/routed.spef
+read_spef $out_dir/routed.spef
+set setup_before [worst_slack -max]
+set hold_before [worst_slack -min]
+with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+set limit_count [regexp -all -line {VIOLATED} $limits]
+puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d limits broken" $setup_before $hold_before $limit_count]
+
+# Repair of what extraction shows, in place: where the router's own repair is hooked in it takes
+# this step, else the cells change on estimated wires and only the nets they touch are routed again.
+if {$setup_before < 0 || $hold_before < $eco_hold_margin || $limit_count} {
+    remove_fillers
+    if {![flow_hook eco_repair]} {
+        global_route -start_incremental
+        estimate_parasitics -global_routing
+        repair_design
+        repair_timing -setup
+        repair_timing -hold -hold_margin $eco_hold_margin
+        detailed_placement
+        global_route -end_incremental
+        detailed_route -output_drc $out_dir/route_drc.rpt -or_seed 0 -verbose 1
+    }
+    flow_hook after_detailed_route
+    filler_placement $filler_cells
+    global_connect
+    check_placement -verbose
+}
+
+# Router violations left: the nets in them lose their wires and are routed again, with another
+# seed each round.
+proc violating_nets {report} {
+    set names {}
+    if {![file exists $report]} { return {} }
+    set text [open $report]
+    while {[gets $text line] >= 0} {
+        foreach name [regexp -all -inline {net:(\S+)} $line] {
+            if {[string match net:* $name] || $name in {VDD VSS}} continue
+            lappend names $name
+        }
+    }
+    close $text
+    return [lsort -unique $names]
+}
+
+set block [ord::get_db_block]
+set drc_report [file join [file dirname $::env(FLOW_STAGE_IN)] route_drc.rpt]
+if {[file exists $out_dir/route_drc.rpt]} { set drc_report $out_dir/route_drc.rpt }
+for {set round 1} {$round <= 3} {incr round} {
+    set names [violating_nets $drc_report]
+    if {![llength $names]} break
+    puts "eco: round $round, [llength $names] nets in router violations routed again"
+    foreach name $names {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -start_incremental
+    global_route -end_incremental
+    detailed_route -output_drc $out_dir/route_drc.rpt -or_seed $round -verbose 1
+    flow_hook after_detailed_route
+    set drc_report $out_dir/route_drc.rpt
+}
+flow_hook after_eco
+
+# The database goes out before extraction, which drops the router's patches.
+write_db $out_dir/final.odb
+write_def $out_dir/final.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $out_dir/final.v
+write_verilog -include_pwr_gnd -remove_cells {FILLER* TAPCELL*} $out_dir/final_pg.v
+
+set antenna_count [check_antennas -report_file $out_dir/antenna.rpt]
+extract_parasitics -ext_model_file $rules
+write_spef $out_dir/final.spef
+read_spef $out_dir/final.spef
+write_sdc $out_dir/final.sdc
+source [file join [file dirname [info script]] route_report.tcl]
