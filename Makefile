@@ -9,18 +9,25 @@ SDC_FUNC := constraints/tce_func.sdc
 SDC_SHIFT := constraints/tce_shift.sdc
 SDC_ALL := $(wildcard constraints/*.sdc)
 
-# Liberty at SS, LVT and SLVT, the RAMs last
+# Liberty of one corner (SS, TT or FF), LVT and SLVT, the RAMs' typical views last
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-LIBERTY := $(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
-	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+liberty_at = $(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib.gz)) \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
 	$(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_128x64.lib
+LIBERTY := $(call liberty_at,SS)
 export FLOW_LIBERTY := $(LIBERTY)
+export FLOW_LIBERTY_SLOW := $(LIBERTY)
+export FLOW_LIBERTY_TYPICAL := $(call liberty_at,TT)
+export FLOW_LIBERTY_FAST := $(call liberty_at,FF)
 
 include tools/tools.mk
+include tools/checks.mk
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
-.PHONY: all ci ci-flow synth synth-units floorplan pdn scan place flow picture check-floorplan check-floorplan-bad equiv early clean FORCE
+.PHONY: all ci ci-flow synth synth-units floorplan pdn scan global-place stitch place clock-tree route eco views flow \
+	picture routed-picture check-floorplan check-floorplan-bad check-clock check-clock-bad check-reports \
+	check-reports-bad equiv equiv-routed early signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -33,9 +40,9 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Run a layout stage: $(1) script, $(2) stage folder, $(3) input database
+# Run a layout stage: $(1) script, $(2) stage folder, $(3) input database, $(4) corners if not SS alone
 define layout_stage
-	FLOW_STAGE_DIR=$(2) FLOW_STAGE_IN=$(3) FLOW_NETLIST=$(BUILD)/synth/tce.v FLOW_SDC=$(SDC_FUNC) \
+	FLOW_STAGE_DIR=$(2) FLOW_STAGE_IN=$(3) FLOW_NETLIST=$(BUILD)/synth/tce.v FLOW_SDC=$(SDC_FUNC) FLOW_CORNERS="$(4)" \
 	    $(LAYOUT) $(1) > $(2)/log.txt 2>&1 || { tail -20 $(2)/log.txt; exit 1; }
 endef
 
@@ -86,26 +93,117 @@ $(BUILD)/scan/inputs.sum: $(BUILD)/pdn/pdn.odb flow/scan_swap.tcl flow/setup.tcl
 $(BUILD)/scan/scan.odb: $(BUILD)/scan/inputs.sum
 	$(call layout_stage,flow/scan_swap.tcl,$(@D),$(BUILD)/pdn/pdn.odb)
 
-# Placement with timing repair
+# Global placement
+global-place: $(BUILD)/global_place/global_place.odb
+
+$(BUILD)/global_place/inputs.sum: $(BUILD)/scan/scan.odb flow/global_place.tcl flow/setup.tcl flow/settings.tcl $(SDC_ALL) FORCE
+	$(stamp)
+
+$(BUILD)/global_place/global_place.odb: $(BUILD)/global_place/inputs.sum
+	$(call layout_stage,flow/global_place.tcl,$(@D),$(BUILD)/scan/scan.odb)
+
+# Scan chains, stitched by location
+stitch: $(BUILD)/stitch/stitch.odb
+
+$(BUILD)/stitch/inputs.sum: $(BUILD)/global_place/global_place.odb flow/scan_stitch.tcl flow/setup.tcl flow/settings.tcl FORCE
+	$(stamp)
+
+$(BUILD)/stitch/stitch.odb: $(BUILD)/stitch/inputs.sum
+	$(call layout_stage,flow/scan_stitch.tcl,$(@D),$(BUILD)/global_place/global_place.odb)
+
+# Detailed placement with timing repair
 place: $(BUILD)/place/placed.def
 
-$(BUILD)/place/inputs.sum: $(BUILD)/scan/scan.odb flow/place.tcl flow/setup.tcl flow/settings.tcl $(SDC_ALL) $(wildcard tools/hooks/*.tcl) FORCE
+$(BUILD)/place/inputs.sum: $(BUILD)/stitch/stitch.odb flow/place.tcl flow/setup.tcl flow/settings.tcl $(SDC_ALL) $(wildcard tools/hooks/*.tcl) FORCE
 	$(stamp)
 
 $(BUILD)/place/placed.def: $(BUILD)/place/inputs.sum
-	$(call layout_stage,flow/place.tcl,$(@D),$(BUILD)/scan/scan.odb)
+	$(call layout_stage,flow/place.tcl,$(@D),$(BUILD)/stitch/stitch.odb)
 	cat $(@D)/setup_slack.rpt $(@D)/setup_tns.rpt $(@D)/hold_slack.rpt
 
-flow: place picture check-floorplan
+# Clock tree and timing repair at SS and FF
+clock-tree: $(BUILD)/clock_tree/clock_tree.odb
 
-# Layout picture
+$(BUILD)/clock_tree/inputs.sum: $(BUILD)/place/placed.def flow/clock_tree.tcl flow/clock_report.tcl flow/setup.tcl flow/settings.tcl $(SDC_ALL) $(wildcard tools/hooks/*.tcl) FORCE
+	$(stamp)
+
+$(BUILD)/clock_tree/clock_tree.odb: $(BUILD)/clock_tree/inputs.sum
+	$(call layout_stage,flow/clock_tree.tcl,$(@D),$(BUILD)/place/place.odb,slow fast)
+	cat $(@D)/setup_slack.rpt $(@D)/setup_tns.rpt $(@D)/hold_slack.rpt
+
+# Routing, antennas and fill
+route: $(BUILD)/route/routed.def
+
+$(BUILD)/route/inputs.sum: $(BUILD)/clock_tree/clock_tree.odb flow/route.tcl flow/route_report.tcl flow/setup.tcl flow/settings.tcl $(SDC_ALL) $(wildcard tools/hooks/*.tcl) FORCE
+	$(stamp)
+
+$(BUILD)/route/routed.def: $(BUILD)/route/inputs.sum
+	$(call layout_stage,flow/route.tcl,$(@D),$(BUILD)/clock_tree/clock_tree.odb,slow fast)
+	cat $(@D)/summary.txt
+
+# ECO on the routed database
+eco: $(BUILD)/eco/final.def
+
+$(BUILD)/eco/inputs.sum: $(BUILD)/route/routed.def flow/eco.tcl flow/route_report.tcl flow/setup.tcl flow/settings.tcl $(SDC_ALL) $(wildcard tools/hooks/*.tcl) FORCE
+	$(stamp)
+
+$(BUILD)/eco/final.def: $(BUILD)/eco/inputs.sum
+	$(call layout_stage,flow/eco.tcl,$(@D),$(BUILD)/route/route.odb,slow fast)
+	cat $(@D)/summary.txt
+
+# Hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
+VIEWS := $(BUILD)/views
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
+CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+view_corner = $(if $(filter ss,$(1)),slow,$(if $(filter ff,$(1)),fast,typical))
+
+views: $(VIEWS)/tce.gds $(VIEWS)/tce.lef $(VIEWS)/tce_ss.lib $(VIEWS)/tce_tt.lib $(VIEWS)/tce_ff.lib \
+	$(VIEWS)/tce.v $(VIEWS)/tce.spef $(VIEWS)/tce.sdc
+
+# The RAMs have no layout in the kit and stay empty cells of their name.
+$(VIEWS)/tce.gds: $(BUILD)/eco/final.def flow/gds.py
+	mkdir -p $(@D)
+	klayout -zz -r flow/gds.py -rd def=$< -rd out=$@ -rd lyt=$(PLATFORM)/KLayout/asap7.lyt \
+	    -rd lefs="$(CELL_LEFS)" -rd gds="$(CELL_GDS)" -rd empty="fake.*" > $(VIEWS)/gds.log 2>&1 \
+	    || { tail -20 $(VIEWS)/gds.log; exit 1; }
+	tail -1 $(VIEWS)/gds.log
+
+$(VIEWS)/tce.lef: $(BUILD)/eco/final.def flow/abstract.tcl
+	mkdir -p $(@D)
+	FLOW_STAGE_IN=$(BUILD)/eco/final.odb FLOW_VIEW=$@ $(LAYOUT) flow/abstract.tcl > $(VIEWS)/lef.log 2>&1 \
+	    || { tail -20 $(VIEWS)/lef.log; exit 1; }
+
+# The views' constraints leave out the boundary drivers, whose delay would count in every arc.
+$(VIEWS)/sdc/inputs.sum: $(SDC_ALL) FORCE
+	$(stamp)
+
+$(VIEWS)/sdc/tce_func.sdc: $(VIEWS)/sdc/inputs.sum
+	for file in $(SDC_ALL); do grep -v set_driving_cell $$file > $(@D)/$$(basename $$file); done
+
+$(VIEWS)/tce_%.lib: $(BUILD)/eco/final.def $(VIEWS)/sdc/tce_func.sdc flow/timing_model.tcl flow/setup.tcl
+	FLOW_STAGE_IN=$(BUILD)/eco/final.odb FLOW_SDC=$(VIEWS)/sdc/tce_func.sdc FLOW_SPEF=$(BUILD)/eco/final.spef \
+	    FLOW_CORNERS=$(call view_corner,$*) FLOW_VIEW=$@ $(LAYOUT) flow/timing_model.tcl > $(VIEWS)/lib_$*.log 2>&1 \
+	    || { tail -20 $(VIEWS)/lib_$*.log; exit 1; }
+
+$(VIEWS)/tce.v $(VIEWS)/tce.spef $(VIEWS)/tce.sdc: $(VIEWS)/tce.%: $(BUILD)/eco/final.def
+	mkdir -p $(@D)
+	cp $(BUILD)/eco/final.$* $@
+
+flow: eco picture routed-picture check-floorplan check-clock
+
+# Layout pictures, cut to 16 colours to keep them near 100 kB
 picture: $(BUILD)/place/placed.png
+routed-picture: $(BUILD)/eco/routed.png
 
-# The picture is cut to 16 colours, which keeps it near 100 kB.
-$(BUILD)/place/placed.png: $(BUILD)/place/placed.def flow/picture.tcl
-	FLOW_DEF=$< FLOW_PICTURE=$(@D)/placed_full.png $(PICTURE) flow/picture.tcl > $(BUILD)/place/picture.log 2>&1 \
-	    || { tail -20 $(BUILD)/place/picture.log; exit 1; }
-	convert $(@D)/placed_full.png -colors 16 $@
+$(BUILD)/place/placed.png: $(BUILD)/place/placed.def
+$(BUILD)/eco/routed.png: $(BUILD)/eco/final.def
+
+$(BUILD)/place/placed.png $(BUILD)/eco/routed.png: flow/picture.tcl
+	FLOW_DEF=$(filter %.def,$^) FLOW_PICTURE=$(@D)/picture_full.png $(PICTURE) flow/picture.tcl > $(@D)/picture.log 2>&1 \
+	    || { tail -20 $(@D)/picture.log; exit 1; }
+	convert $(@D)/picture_full.png -colors 16 $@
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/place/placed.def
@@ -117,18 +215,50 @@ check-floorplan-bad:
 	if [ $$status -eq 1 ]; then echo "check-floorplan-bad: the check failed, as it must"; \
 	else echo "check-floorplan-bad: the check ended with $$status on a design that breaks the floorplan"; exit 1; fi
 
-# Equivalence of the synthesized netlist with the RTL
+# Insertion, skew and port registers of the built tree at SS
+check-clock: $(BUILD)/clock_tree/clock_tree.odb
+	python3 scripts/check_clock.py $(BUILD)/clock_tree/clock_arrivals.tsv
+
+# A tree that misses every limit, which the check must fail
+check-clock-bad:
+	@python3 scripts/check_clock.py tests/cases/clock_arrivals_bad.tsv; status=$$?; \
+	if [ $$status -eq 1 ]; then echo "check-clock-bad: the check failed, as it must"; \
+	else echo "check-clock-bad: the check ended with $$status on a tree that misses its limits"; exit 1; fi
+
+# The routed flow's reports against the pending list: constraints, macros, supplies, routes, slack
+check-reports: $(BUILD)/eco/final.def
+	python3 flow/check_reports.py signoff/pending $(BUILD)/eco $(wildcard $(BUILD)/*/log.txt)
+
+# Reports with negative slack, router violations, an unrouted net, an unconstrained endpoint and a
+# constraint that matches nothing, none of them pending, which the check must fail
+check-reports-bad:
+	@python3 flow/check_reports.py tests/cases/reports_bad/pending tests/cases/reports_bad tests/cases/reports_bad/log.txt; \
+	status=$$?; if [ $$status -eq 1 ]; then echo "check-reports-bad: the check failed, as it must"; \
+	else echo "check-reports-bad: the check ended with $$status on reports that break it"; exit 1; fi
+
+# Equivalence with the RTL, of the synthesized and of the routed netlist
 equiv: $(BUILD)/equiv/pass
+equiv-routed: $(BUILD)/equiv_routed/pass
 
 # Constraints and taps on the placed design
 early: $(BUILD)/place/placed.def
-	signoff run signoff/tce.toml --early $<
+	signoff run signoff/tce.toml -D build=$(BUILD) --early $< --out $(BUILD)/signoff_early
 
-# Continuous integration: the bench and the flow as far as it goes, with the checks on both
+# Continuous integration: the bench, and the flow at full size through routing with its checks
 ci: ci-flow
-	signoff run signoff/tce.toml --only lock,design,bench
+	signoff run signoff/tce.toml --only lock,design,bench --out $(BUILD)/signoff_bench
 
-ci-flow: flow check-floorplan-bad equiv early
+ci-flow: eco check-reports check-reports-bad equiv-routed early check-floorplan check-floorplan-bad \
+	check-clock check-clock-bad
+
+# Sign-off: every result from the RTL to GDS and the views, the whole sign-off command, and the
+# project's own checks. All of them run, and the target fails if one does.
+SIGNOFF_OUT ?= $(BUILD)/signoff
+OWN_CHECKS ?= check-floorplan check-clock check-reset check-reset-final check-scan check-views check-targets
+
+signoff: flow views
+	status=0; signoff run signoff/tce.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -2,10 +2,14 @@
 include = "signoff/tce.limits.toml"
 design = "design.json"
 
-# Build products of the flow
+# Build products of the flow; -D build=FOLDER judges another build
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/tce.v"
-def = "build/flow/place/placed.def"
+synth = "$build/synth/tce.v"
+def = "$build/eco/final.def"
+gds = "$build/views/tce.gds"
 
 # Modes
 [[mode]]
@@ -89,4 +93,4 @@ reason = "STATUS value, loaded as the acknowledge rises and held until the next 
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace plain ones after the floorplan and are stitched after placement"
+reason = "scan flops replace plain ones after the floorplan and are stitched by location after the first global placement, so the synthesized netlist has neither; scan_en is held low as the SoC holds it in functional use, where every scan flop loads D and each clock gate follows its enable"
