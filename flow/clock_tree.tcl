@@ -79,7 +79,7 @@ set sinks [$clock_net getITerms]
 for {set step 0} {$step <= $steps} {incr step} {
     set x [expr {$pin_x + ($die_x - $pin_x) * $step / $steps}]
     set y [expr {$pin_y + ($die_y - $pin_y) * $step / $steps}]
-    set inst [add_cell $trunk_cell clock_trunk_$step $x $y]
+    set inst [add_cell $trunk_cell clock_trunk_buffer_$step $x $y]
     [$inst findITerm A] connect $net
     set net [add_net clock_trunk_$step]
     [$inst findITerm Y] connect $net
@@ -122,7 +122,7 @@ foreach region $region_names {
     set ys [lmap iterm $members { lindex [centre [$iterm getInst]] 1 }]
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    set tap [add_cell $trunk_cell clock_tap_$region $x $y]
+    set tap [add_cell $trunk_cell clock_tap_buffer_$region $x $y]
     [$tap findITerm A] connect $branch_net
     set tap_net [add_net clock_tap_$region]
     [$tap findITerm Y] connect $tap_net
@@ -134,7 +134,7 @@ foreach region $region_names {
         lappend leaf_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
     }
     if {[dict exists $ungated $region]} {
-        set buffer [add_cell $ungated_cell clock_ungated_$region $x $y]
+        set buffer [add_cell $ungated_cell clock_ungated_buffer_$region $x $y]
         [$buffer findITerm A] connect $tap_net
         set leaf [add_net clock_ungated_$region]
         [$buffer findITerm Y] connect $leaf
@@ -155,7 +155,7 @@ set apb_net [[$block findBTerm apb_pclk] getNet]
 set apb_sinks [$apb_net getITerms]
 set xs [lmap iterm $apb_sinks { lindex [centre [$iterm getInst]] 0 }]
 set ys [lmap iterm $apb_sinks { lindex [centre [$iterm getInst]] 1 }]
-set buffer [add_cell $ungated_cell clock_ungated_apb [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+set buffer [add_cell $ungated_cell clock_ungated_buffer_apb [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
     [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 [$buffer findITerm A] connect $apb_net
 set leaf [add_net clock_ungated_apb]
@@ -234,7 +234,7 @@ proc balance {nets} {
                 set driver [[$block findNet $name] getFirstOutput]
                 set location [expr {$driver eq "NULL" ? {} : [list -location [centre [$driver getInst]]]}]
                 insert_buffer -net [get_nets [string map {\\ {}} $name]] -buffer_cell $pad_cell {*}$location \
-                    -buffer_name clock_pad -net_name clock_pad
+                    -buffer_name clock_pad_buffer -net_name clock_pad
                 incr added
             }
         }
@@ -291,9 +291,9 @@ foreach entry $ram_clocks {
                 set best_distance $distance
             }
         }
-        set twin [add_cell [[$best getMaster] getName] clock_ram_[dict size $ram_leaves] $pin_x $pin_y]
+        set twin [add_cell [[$best getMaster] getName] clock_ram_buffer_[dict size $ram_leaves] $pin_x $pin_y]
         [$twin findITerm A] connect [[$best findITerm A] getNet]
-        set leaf [add_net [$twin getName]]
+        set leaf [add_net clock_ram_[dict size $ram_leaves]]
         [$twin findITerm Y] connect $leaf
         dict set ram_leaves [$ram getName] $leaf
         puts [format "clock tree: %s beside %s, whose leaf driver lies %.1f um from its clock pin" \
