@@ -38,6 +38,9 @@ foreach port [concat [all_inputs] [all_outputs]] {
         set_output_delay 0.0 -clock $clock $port
     }
 }
+
+# The resets have no hold check against either clock, as in the functional constraints.
+set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 """
 
 # Worst setup and hold slack of each port against each clock, in ps
@@ -74,6 +77,29 @@ read_verilog %(netlist)s
 link_design tce
 read_spef %(spef)s
 source %(sdc)s
+
+# Drivers whose nets the parasitics leave out in part, or in whole while the net has loads
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set section ""
+foreach line [split $annotation "\\n"] {
+    if {[regexp {Found \\d+ unannotated} $line]} { set section unannotated; continue }
+    if {[regexp {Found \\d+ partially} $line]} { set section partial; continue }
+    set name [string trim $line]
+    if {$name eq "" || $section eq ""} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { set pin [get_ports -quiet $name] }
+    set loads 1
+    if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+        set loads [expr {$net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
+    }
+    if {$section eq "partial" || $loads > 0} {
+        puts "PARASITICS $section $name"
+        set incomplete 1
+    }
+}
+if {[info exists incomplete]} { exit }
+
 foreach clock {clk apb_pclk} {
     puts "LATENCY $clock"
     report_clock_latency -clocks $clock -digits 3
@@ -116,6 +142,9 @@ def read_view(path):
     cell = re.search(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)", text)
     if not cell or cell.group(1) != "tce":
         cannot_run("%s describes no cell tce" % path)
+    templates = {}
+    for match in re.finditer(r"lu_table_template\s*\(\s*(\w+)\s*\)\s*\{(.*?)\}", text, flags=re.S):
+        templates[match.group(1)] = match.group(2)
     latency = {}
     arcs = {}
     for match in re.finditer(r"\bpin\s*\(\s*\"?([\w\[\]]+)\"?\s*\)\s*\{", text):
@@ -127,14 +156,37 @@ def read_view(path):
             kind = kind.group(1) if kind else "combinational"
             if kind.endswith("clock_tree_path"):
                 for edge in ("rise", "fall"):
-                    value = re.search(r"cell_%s\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*\"([-\d.eE]+)\"" % edge, group)
-                    if not value:
-                        cannot_run("%s: %s of %s is not one number" % (path, kind, pin))
-                    latency[(pin, kind[:3], edge)] = float(value.group(1))
+                    table = re.search(r"cell_%s\s*\(\s*(\w+)\s*\)\s*\{(.*?)\}" % edge, group, flags=re.S)
+                    if not table:
+                        cannot_run("%s: %s of %s has no cell_%s" % (path, kind, pin, edge))
+                    latency[(pin, kind[:3], edge)] = at_sharp_edge(table.group(1), table.group(2), templates, path)
             else:
                 related = re.search(r"related_pin\s*:\s*\"?(\w+)", group)
                 arcs.setdefault(kind, set()).add((pin, related.group(1) if related else ""))
     return latency, arcs
+
+
+def numbers(text):
+    return [float(value) for value in re.split(r"[\s,\\\"]+", text) if value]
+
+
+def at_sharp_edge(template, body, templates, path):
+    """A clock tree delay for an ideal edge at the clock pin: a scalar, or a table over its transition."""
+    values = re.search(r"values\s*\((.*?)\)", body, flags=re.S)
+    if not values:
+        cannot_run("%s: a clock tree path without values" % path)
+    values = numbers(values.group(1))
+    if template == "scalar":
+        return values[0]
+    index = re.search(r"index_1\s*\((.*?)\)", body, flags=re.S) or re.search(r"index_1\s*\((.*?)\)", templates.get(template, ""), flags=re.S)
+    variable = re.search(r"variable_1\s*:\s*(\w+)", templates.get(template, ""))
+    if not index or not variable or not variable.group(1).endswith("transition") or "index_2" in templates[template]:
+        cannot_run("%s: clock tree path table %s is not over the clock's transition alone" % (path, template))
+    index = numbers(index.group(1))
+    if len(index) != len(values) or len(index) < 2:
+        cannot_run("%s: clock tree path table %s has %d values for %d points" % (path, template, len(values), len(index)))
+    slope = (values[1] - values[0]) / (index[1] - index[0])
+    return values[0] - slope * index[0]
 
 
 def block_at(text, start):
@@ -236,6 +288,13 @@ def check_corner(view, libs, netlist, spef, ports, out_dir):
     seconds = time.time() - start
 
     failures = []
+
+    # Flat timing stands only on parasitics that cover every loaded net
+    missing = [line.split()[1:] for line in open(path("flat.log")) if line.startswith("PARASITICS ")]
+    if missing:
+        partial = [name for section, name in missing if section == "partial"]
+        cannot_run("%s misses the parasitics of %d pins on partly annotated nets and %d on unannotated loaded nets, such as %s" % (
+            spef, len(partial), len(missing) - len(partial), " ".join(name for _, name in missing[:3])))
 
     # Clock latency: stated for every clock pin, and equal to the flat tree's
     flat_latency = read_latency_report(path("flat.log"))
