@@ -89,7 +89,7 @@ check-scan-bad: $(SCAN_DESIGN) $(CHECKS)/cells/cells.v
 
 # Timing views against flat timing of the layout with its parasitics, one corner a session
 VIEW_DIR ?= $(BUILD)/views
-VIEWS ?= ss=$(VIEW_DIR)/tce_ss.lib tt=$(VIEW_DIR)/tce_tt.lib ff=$(VIEW_DIR)/tce_ff.lib
+VIEW_LIBS ?= ss=$(VIEW_DIR)/tce_ss.lib tt=$(VIEW_DIR)/tce_tt.lib ff=$(VIEW_DIR)/tce_ff.lib
 VIEWS_DESIGN ?= $(FINAL_NETLIST)
 VIEWS_SPEF ?= $(BUILD)/eco/final.spef
 VIEW_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -100,12 +100,12 @@ VIEW_CORNER_LIBS = --libs ss="$(call corner_liberty,SS)" --libs tt="$(call corne
 
 check-views:
 	@python3 scripts/check_views.py --design $(VIEWS_DESIGN) --spef $(VIEWS_SPEF) --out $(CHECKS)/views \
-	    $(addprefix --view ,$(VIEWS)) $(VIEW_CORNER_LIBS)
+	    $(addprefix --view ,$(VIEW_LIBS)) $(VIEW_CORNER_LIBS)
 
 # Bad input: the SS view with the setup arc of pix_tvalid 20 ps late and the latency of apb_pclk
 # left out. The check must find both.
 VIEWS_BAD := $(CHECKS)/views_bad
-VIEW_SS ?= $(patsubst ss=%,%,$(filter ss=%,$(VIEWS)))
+VIEW_SS ?= $(patsubst ss=%,%,$(filter ss=%,$(VIEW_LIBS)))
 
 check-views-bad:
 	rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
