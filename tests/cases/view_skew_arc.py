@@ -37,11 +37,13 @@ def main():
     timing_start = body.rfind("timing", 0, setup.start())
     timing_end = group_end(body, body.index("{", timing_start))
 
-    def shift(values):
-        numbers = ",".join("%.5f" % (float(v) + SHIFT_PS) for v in values.group(1).split(","))
-        return 'values("%s")' % numbers
+    def shift_row(row):
+        return '"%s"' % ",".join("%.5f" % (float(v) + SHIFT_PS) for v in row.group(1).split(","))
 
-    arc = re.sub(r'values\s*\(\s*"([^"]*)"\s*\)', shift, body[timing_start:timing_end])
+    def shift(values):
+        return re.sub(r'"([^"]*)"', shift_row, values.group(0))
+
+    arc = re.sub(r'values\s*\(.*?\)', shift, body[timing_start:timing_end], flags=re.S)
     body = body[:timing_start] + arc + body[timing_end:]
     text = text[:match.end()] + body + text[pin_end:]
 
