@@ -1,7 +1,8 @@
-# The project's own checks beside sign-off: reset in four states, scan shift, timing views.
+# The project's own checks beside sign-off: reset in four states, scan shift, timing views and the
+# targets that sign-off leaves out.
 # Included by the Makefile after tools.mk, whose BUILD, THREADS, RTL_FILES and LIBERTY they use.
 
-CHECKS ?= build/checks
+CHECKS ?= $(BUILD)/checks
 SIM_TOOL ?= poppy
 SIM_THREADS ?= 4
 CHECK_TIMEOUT ?= 900
@@ -97,8 +98,9 @@ corner_liberty = $(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wil
 	$(VIEW_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
 	$(VIEW_LIB_DIR)/fakeram_256x64.lib $(VIEW_LIB_DIR)/fakeregfile_128x64.lib
 VIEW_CORNER_LIBS = --libs ss="$(call corner_liberty,SS)" --libs tt="$(call corner_liberty,TT)" --libs ff="$(call corner_liberty,FF)"
+VIEW_FILES = $(foreach view,$(VIEW_LIBS),$(lastword $(subst =, ,$(view)))) $(VIEWS_DESIGN) $(VIEWS_SPEF)
 
-check-views:
+check-views: $(VIEW_FILES)
 	@python3 scripts/check_views.py --design $(VIEWS_DESIGN) --spef $(VIEWS_SPEF) --out $(CHECKS)/views \
 	    $(addprefix --view ,$(VIEW_LIBS)) $(VIEW_CORNER_LIBS)
 
@@ -107,7 +109,7 @@ check-views:
 VIEWS_BAD := $(CHECKS)/views_bad
 VIEW_SS ?= $(patsubst ss=%,%,$(filter ss=%,$(VIEW_LIBS)))
 
-check-views-bad:
+check-views-bad: $(VIEW_FILES)
 	rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
 	python3 tests/cases/view_skew_arc.py $(VIEW_SS) pix_tvalid $(VIEWS_BAD)/tce_ss.lib
 	@python3 scripts/check_views.py --design $(VIEWS_DESIGN) --spef $(VIEWS_SPEF) --out $(VIEWS_BAD) \
@@ -122,13 +124,13 @@ check-views-bad:
 TARGETS_DEF ?= $(BUILD)/eco/final.def
 TARGETS_LEF ?= $(VIEW_DIR)/tce.lef
 
-check-targets: $(TARGETS_DEF) $(BUILD)/synth/tce.v
+check-targets: $(TARGETS_DEF) $(TARGETS_LEF) $(BUILD)/synth/tce.v
 	python3 scripts/check_targets.py $(TARGETS_DEF) $(TARGETS_LEF) $(BUILD)/synth/tce.v
 
 # Bad inputs: LVT logic made SLVT, one gate without its enable, one east pin moved. Each must fail.
 TARGETS_BAD := $(CHECKS)/targets_bad
 
-check-targets-bad: $(TARGETS_DEF) $(BUILD)/synth/tce.v
+check-targets-bad: $(TARGETS_DEF) $(TARGETS_LEF) $(BUILD)/synth/tce.v
 	rm -rf $(TARGETS_BAD) && mkdir -p $(TARGETS_BAD)
 	python3 tests/cases/targets_bad.py $(TARGETS_DEF) $(TARGETS_LEF) $(TARGETS_BAD)/bad.def $(TARGETS_BAD)/bad.lef
 	@python3 scripts/check_targets.py $(TARGETS_BAD)/bad.def $(TARGETS_BAD)/bad.lef $(BUILD)/synth/tce.v \
