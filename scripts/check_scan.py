@@ -207,6 +207,8 @@ def main():
             handle.write(DEF_TO_VERILOG % (os.path.abspath(args.design), os.path.abspath(netlist)))
         if "FLOW_HOME" not in os.environ:
             cannot_run("FLOW_HOME is not set, so the kit's LEF can't be found")
+        if os.path.exists(netlist):
+            os.remove(netlist)
         status = subprocess.run(["openroad", "-no_init", "-exit", script], stdout=open(script + ".log", "w"),
                                 stderr=subprocess.STDOUT).returncode
         if status != 0 or not os.path.exists(netlist):
