@@ -26,4 +26,7 @@ source [file join [file dirname [info script]] tce_crossings.sdc]
 # scan_mode takes each reset past its synchronizer to every register that it clears. The tester
 # gives these paths the scan budget.
 set_max_delay 2000.0 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
+# It also takes apb_presetn straight through to apb_pready, whose APB output budget of 2 ns counts
+# inside the bound. That path gets the scan budget beside the port's own.
+set_max_delay 4000.0 -ignore_clock_latency -from [get_ports apb_presetn] -to [get_ports apb_pready]
 

@@ -1,4 +1,4 @@
-# Power grid: M1 and M2 rails, M5 and M6 straps, an M8 and M9 mesh with the block's pins on M9
+# Power grid: M1 and M2 rails, M5 and M6 straps, an M7, M8 and M9 mesh with the block's pins on M9
 source [file join [file dirname [info script]] setup.tcl]
 set out_dir $::env(FLOW_STAGE_DIR)
 read_db $::env(FLOW_STAGE_IN)
@@ -16,16 +16,22 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 # Each M8 strap is centred in a gap between two M6 pairs, the two nets half a mesh pitch apart.
-# pdngen keeps 1 um from a wide M8 strap to the pads of the stacked vias from M6 to M9, and a pair
-# of straps in one gap would block half of them.
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
     -pitch $mesh_pitch -offset 3.405
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing 1.0 -pitch $mesh_pitch -offset 2.00
+set m9_offset 2.0
+set m9_pair_step [expr {$mesh_width + 1.0}]
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing 1.0 -pitch $mesh_pitch -offset $m9_offset
+# M7 straps lie under the M9 straps, at M7's widest allowed width. A via stack straight from M6 to
+# M9 lands on M7 as wide as an M9 strap, over M7's 640 nm limit.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$m9_pair_step - 0.544}] -pitch $mesh_pitch \
+    -offset [expr {$m9_offset + $mesh_width / 2 - 0.272}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# Cut pitches on the upper vias meet the kit's via spacing, which pdngen's default arrays break.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114}
+# Cut pitches on the upper vias meet the kit's via spacing (V6 and V7 45 nm, V8 57 nm), which
+# pdngen's default arrays break.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # RAM grids

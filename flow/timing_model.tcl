@@ -4,6 +4,9 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $::env(FLOW_STAGE_IN)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+# The views carry nominal delays: their user applies the derates and uncertainty of the top.
+unset_timing_derate
+set_clock_uncertainty 0.0 [all_clocks]
 read_spef $::env(FLOW_SPEF)
 set corner [lindex $::env(FLOW_CORNERS) 0]
 write_timing_model -corner $corner -library_name [file rootname [file tail $::env(FLOW_VIEW)]] -cell_name tce $::env(FLOW_VIEW)
