@@ -114,7 +114,7 @@ $(BUILD)/stitch/stitch.odb: $(BUILD)/stitch/inputs.sum
 # Detailed placement with timing repair
 place: $(BUILD)/place/placed.def
 
-$(BUILD)/place/inputs.sum: $(BUILD)/stitch/stitch.odb flow/place.tcl flow/setup.tcl flow/settings.tcl $(SDC_ALL) $(wildcard tools/hooks/*.tcl) FORCE
+$(BUILD)/place/inputs.sum: $(BUILD)/stitch/stitch.odb flow/place.tcl flow/setup.tcl flow/settings.tcl $(SDC_ALL) $(wildcard tools/hooks/*.tcl) flow/ports.tcl FORCE
 	$(stamp)
 
 $(BUILD)/place/placed.def: $(BUILD)/place/inputs.sum
@@ -124,7 +124,7 @@ $(BUILD)/place/placed.def: $(BUILD)/place/inputs.sum
 # Clock tree and timing repair at SS and FF
 clock-tree: $(BUILD)/clock_tree/clock_tree.odb
 
-$(BUILD)/clock_tree/inputs.sum: $(BUILD)/place/placed.def flow/clock_tree.tcl flow/clock_report.tcl flow/setup.tcl flow/settings.tcl $(SDC_ALL) $(wildcard tools/hooks/*.tcl) FORCE
+$(BUILD)/clock_tree/inputs.sum: $(BUILD)/place/placed.def flow/clock_tree.tcl flow/clock_report.tcl flow/setup.tcl flow/settings.tcl $(SDC_ALL) $(wildcard tools/hooks/*.tcl) flow/ports.tcl FORCE
 	$(stamp)
 
 $(BUILD)/clock_tree/clock_tree.odb: $(BUILD)/clock_tree/inputs.sum
@@ -134,7 +134,7 @@ $(BUILD)/clock_tree/clock_tree.odb: $(BUILD)/clock_tree/inputs.sum
 # Routing, antennas and fill
 route: $(BUILD)/route/routed.def
 
-$(BUILD)/route/inputs.sum: $(BUILD)/clock_tree/clock_tree.odb flow/route.tcl flow/route_report.tcl flow/setup.tcl flow/settings.tcl $(SDC_ALL) $(wildcard tools/hooks/*.tcl) FORCE
+$(BUILD)/route/inputs.sum: $(BUILD)/clock_tree/clock_tree.odb flow/route.tcl flow/route_report.tcl flow/setup.tcl flow/settings.tcl $(SDC_ALL) $(wildcard tools/hooks/*.tcl) flow/ports.tcl FORCE
 	$(stamp)
 
 $(BUILD)/route/routed.def: $(BUILD)/route/inputs.sum
@@ -144,7 +144,7 @@ $(BUILD)/route/routed.def: $(BUILD)/route/inputs.sum
 # ECO on the routed database
 eco: $(BUILD)/eco/final.def
 
-$(BUILD)/eco/inputs.sum: $(BUILD)/route/routed.def flow/eco.tcl flow/route_report.tcl flow/setup.tcl flow/settings.tcl $(SDC_ALL) $(wildcard tools/hooks/*.tcl) FORCE
+$(BUILD)/eco/inputs.sum: $(BUILD)/route/routed.def flow/eco.tcl flow/route_report.tcl flow/setup.tcl flow/settings.tcl $(SDC_ALL) $(wildcard tools/hooks/*.tcl) flow/ports.tcl FORCE
 	$(stamp)
 
 $(BUILD)/eco/final.def: $(BUILD)/eco/inputs.sum
@@ -253,11 +253,13 @@ ci-flow: eco check-reports check-reports-bad equiv-routed early check-floorplan 
 
 # Sign-off: every result from the RTL to GDS and the views, the whole sign-off command, and the
 # project's own checks. All of them run, and the target fails if one does.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OUT ?= $(BUILD)/signoff
+SIGNOFF_FLAGS ?=
 OWN_CHECKS ?= check-floorplan check-clock check-reset check-reset-final check-scan check-views check-targets
 
 signoff: flow views
-	status=0; signoff run signoff/tce.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) || status=1; \
+	status=0; signoff run signoff/tce.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; exit $$status
 
 clean:

@@ -316,6 +316,8 @@ write_clock_arrivals $out_dir/clock_arrivals_before_repair.tsv slow
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+source [file join [file dirname [info script]] ports.tcl]
+buffer_bare_ports $port_buffer_cell
 detailed_placement
 check_placement -verbose
 flow_hook after_clock_repair

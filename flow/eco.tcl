@@ -41,6 +41,19 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin || $limit_count} {
     check_placement -verbose
 }
 
+# Ports that the repair left bare get their buffer back, and its nets are routed.
+source [file join [file dirname [info script]] ports.tcl]
+if {[buffer_bare_ports $port_buffer_cell]} {
+    remove_fillers
+    detailed_placement
+    global_route -start_incremental
+    global_route -end_incremental
+    detailed_route -output_drc $out_dir/route_drc.rpt -or_seed 0 -verbose 1
+    flow_hook after_detailed_route
+    filler_placement $filler_cells
+    global_connect
+}
+
 # Router violations left: the nets in them lose their wires and are routed again, with another
 # seed each round.
 proc violating_nets {report} {

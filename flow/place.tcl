@@ -17,6 +17,8 @@ detailed_placement
 # Setup repair
 estimate_parasitics -placement
 repair_timing -setup
+source [file join [file dirname [info script]] ports.tcl]
+buffer_bare_ports $port_buffer_cell
 detailed_placement
 check_placement -verbose
 

@@ -20,6 +20,8 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+source [file join [file dirname [info script]] ports.tcl]
+buffer_bare_ports $port_buffer_cell
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

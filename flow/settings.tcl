@@ -48,6 +48,7 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 
 # Placement
 set place_density 0.70
+set port_buffer_cell BUFx2_ASAP7_75t_L
 # Flops without a scan twin, asynchronous flops and latches stay out of every repair.
 set dont_use_cells {DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL*}
 
