@@ -15,9 +15,10 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
-# Each M8 strap is centred in a gap between two M6 pairs, the two nets half a mesh pitch apart.
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
-    -pitch $mesh_pitch -offset 3.405
+# Each M8 strap is centred in a gap between two M6 pairs. They run at half the mesh pitch, since
+# the current from M9 reaches M7 only where an M8 strap crosses it, and M7 is thin.
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 4 - $mesh_width}] \
+    -pitch [expr {$mesh_pitch / 2}] -offset 3.405
 set m9_offset 2.0
 set m9_pair_step [expr {$mesh_width + 1.0}]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing 1.0 -pitch $mesh_pitch -offset $m9_offset

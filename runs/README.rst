@@ -2,10 +2,11 @@ Runs
 ====
 
 Each run below that decided something has a record beside this table. Timing is at SS (0.63 V,
-100 C) under the functional constraints, with ideal clocks and wires estimated from the placement.
-The RAMs have typical views only, so figures on paths through them are estimates. Hold at
-placement is under ideal clocks and is judged only once the clock tree is built. No run has reached
-detailed routing yet, so there is no DRC count.
+100 C) under the functional constraints, worst over both modes where sign-off ran. Up to
+placement it rests on ideal clocks and wires estimated from the placement, at the clock tree on
+the built tree and estimated wires, and from routing on on extracted parasitics. The RAMs have
+typical views only, so figures on paths through them are estimates. DRC counts the router's
+markers in the flow's rows and the kit's deck in sign-off's rows.
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +19,7 @@ detailed routing yet, so there is no DRC count.
      - TNS (ps)
      - Hold (ps)
      - Overflow
+     - DRC
      - Area
      - Cells
    * - `001 <001_first_placement.rst>`_
@@ -28,6 +30,7 @@ detailed routing yet, so there is no DRC count.
      - 0
      - +24.4
      - 0
+     -
      - 15,132 um2, 71.5% of the core
      - 62,955 synthesized, 68,697 placed
    * - `002 <002_reset_bound.rst>`_, before
@@ -35,6 +38,7 @@ detailed routing yet, so there is no DRC count.
      - 72add28, varied
      - synthesis
      - -206 (estimate)
+     -
      -
      -
      -
@@ -48,6 +52,7 @@ detailed routing yet, so there is no DRC count.
      -
      -
      -
+     -
      - 13,178 um2 with the RAMs
      - 62,955
    * - `003 <003_threshold_voltage.rst>`_, SLVT free in repair
@@ -56,6 +61,7 @@ detailed routing yet, so there is no DRC count.
      - placement
      - +21.1
      - 0
+     -
      -
      -
      - 70.2% of the core
@@ -68,9 +74,66 @@ detailed routing yet, so there is no DRC count.
      - 0
      - +24.4
      - 0
+     -
      - 71.5% of the core
      - 68,697 placed, 9.7% SLVT
+   * - `004 <004_clock_tree.rst>`_
+     - be53e21
+     - 14748e6
+     - clock tree
+     - +11.5
+     - 0
+     - +10.0 (SS and FF)
+     -
+     -
+     - 15,704 um2, 74% of the core
+     - 8,136 hold buffers added
+   * - `005 <005_first_route.rst>`_
+     - be53e21
+     - 14748e6
+     - detailed route and ECO
+     - +10.3
+     - 0
+     - +9.0 (SS and FF)
+     - 0
+     - 0 (1,320 before the RAM pins moved)
+     - 15,927 um2, 75% of the core
+     - 80,269 placed
+   * - `006 <006_first_signoff.rst>`_, whole sign-off
+     - be53e21
+     - 14748e6
+     - sign-off
+     - -260 (shift), +15.8 (func)
+     - -260
+     - +8.7 (FF)
+     - 0
+     - 1,376
+     - 75.3% of the core
+     - 80,269 placed
+   * - `006 <006_first_signoff.rst>`_, failing groups again
+     - be53e21
+     - a5ceca5
+     - sign-off, timing, layout and DRC
+     - +7.5
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 75.1% of the core
+     - 79,242 placed
+   * - `007 <007_grid_and_ports.rst>`_, whole sign-off, recorded
+     - be53e21
+     - 7f9bc41
+     - sign-off: OPEN, structure pending
+     - +11.7
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 11,011 um2 of cells, 75.0% of the core
+     - 79,744 placed
 
 The picture of run 001 is ``placed.png``, made by ``make picture``: RAM rows on the north edge with
-their pin channels, the west and east pin bands and the south pins. The power grid is left out of
-it so that the cells show.
+their pin channels, the west and east pin bands and the south pins. ``routed.png`` is the routed
+layout of run 007 (``make routed-picture``). The power grid is left out of both so that the cells
+and wires show.

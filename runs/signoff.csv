@@ -1,0 +1,22 @@
+name,figure,value
+tce,bench_frame_barrier_apply_cycles,335
+tce,bench_lanes,8
+tce,bench_reuse_cycles_per_block,8
+tce,bench_reuse_fill_cycles,19
+tce,bench_reuse_latency_cycles,19
+tce,bench_search_cycles_per_block,16
+tce,bench_search_fill_cycles,57
+tce,cell_area_um2,11011.4
+tce,core_area_um2,21163.9
+tce,die_area_um2,21836.3
+tce,excepted_endpoints,2225
+tce,exceptions,18
+tce,hold_slack_ns,0.008711
+tce,max_delays_ns,6.6734
+tce,period_ns,0.6734
+tce,power_mw,66.0694
+tce,search_lane_cycles_per_block,128
+tce,setup_slack_ns,0.01171
+tce,synth_cells,62944
+tce,timed_endpoints,61842
+tce,wire_length_um,360158
