@@ -15,7 +15,7 @@ Setup repair at placement had split the net of ``enc_tready`` between a new buff
 Each repairing stage now puts a buffer back on any data input that drives more than one buffer,
 and the ECO routes it. At placement that took three ports.
 
-The whole sign-off then ran again with ``--record`` at RTL be53e21 and flow 7f9bc41 (13 minutes
+The whole sign-off then ran again with ``--record`` at RTL be53e21 and flow 1a8192c (13 minutes
 for the command, ``make BUILD=build/pd SIGNOFF_OUT=build/pd/signoff_whole3 SIGNOFF_FLAGS=--record
 signoff``), and its figures stand in ``runs/signoff.csv``:
 

@@ -123,7 +123,7 @@ markers in the flow's rows and the kit's deck in sign-off's rows.
      - 79,242 placed
    * - `007 <007_grid_and_ports.rst>`_, whole sign-off, recorded
      - be53e21
-     - 7f9bc41
+     - 1a8192c
      - sign-off: OPEN, structure pending
      - +11.7
      - 0
