@@ -137,3 +137,8 @@ The picture of run 001 is ``placed.png``, made by ``make picture``: RAM rows on 
 their pin channels, the west and east pin bands and the south pins. ``routed.png`` is the routed
 layout of run 007 (``make routed-picture``). The power grid is left out of both so that the cells
 and wires show.
+
+``make ci`` from an empty build folder (``BUILD=build/ci``, 8 threads) took 3 minutes 29 seconds
+at flow f2b7c56: the flow through detailed routing and the ECO, the gate on the routed reports and
+its bad input, the equivalence of the routed netlist with the RTL (15 s), ``signoff run --early``
+on the placed DEF (84 s), the floorplan and clock checks with their bad inputs, and the bench.
