@@ -49,6 +49,6 @@ The project's checks on this layout: floorplan 27 of 27, clock tree 3 of 3 (inse
 skew 24 ps, port registers within 6 ps at SS in the flow's estimate), scan shift 16 of 16 chains,
 targets 8 of 8, the reset check on the RTL and the synthesized netlist. The timing views agree with
 flat timing within 10 ps at FF. At SS and TT the hold arcs of apb_paddr[5] differ by 16 and
-12 ps and that of apb_paddr[4] by 10.5 ps at SS, which stands as the pending row ``views``. The
+12 ps and that of apb_paddr[4] by 10.5 ps at SS, which stands as the pending row ``check-views``. The
 reset check on the final netlist finds ``scan_out`` unknown after reset, because it carries the
 last flop of each chain, which has no reset.
