@@ -21,8 +21,7 @@ source [file join [file dirname [info script]] tce_scan.sdc]
 # when condition, and the shift budget can't be met at the functional period, so setup is cut
 # here. Hold stays, as in shift mode.
 set_false_path -setup -from [get_ports scan_in*]
-# scan_out is observed by the tester in shift mode only. Setup is cut for the same reason.
-set_false_path -setup -to [get_ports scan_out*]
+# scan_out needs no exception here: an AND with scan_mode, held at 0 above, keeps it low.
 
 # Crossings and asynchronous resets
 source [file join [file dirname [info script]] tce_crossings.sdc]

@@ -101,9 +101,11 @@ foreach entry $order {
 set listing [open $out_dir/scan_chains.txt w]
 puts $listing "# Scan chains of the tce macro, written by flow/scan_stitch.tcl."
 puts $listing "# Chain c runs from scan_in\[c\] to scan_out\[c\]. A flop holds the bit shifted in at scan_in"
-puts $listing "# inverted when its inversion is 1. scan_out carries the last flop's QN, so it is inverted when"
-puts $listing "# the chain's length is odd."
+puts $listing "# inverted when its inversion is 1. scan_out carries the last flop's QN (gated by scan_mode), so it"
+puts $listing "# is inverted when the chain's length is odd."
 puts $listing "chain\tposition\tclock\tflop\tinversion"
+set scan_out_gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
 set index 0
 foreach chain $chains {
     lassign $chain clock flops
@@ -118,7 +120,14 @@ foreach chain $chains {
         incr position
     }
 
-    # scan_out is driven by a buffer from a tie cell, which now takes the last flop's output.
+    # scan_out is driven by a buffer from a tie cell, which now takes the last flop's output through
+    # an AND with scan_mode. The gate holds scan_out low in functional use, as the RTL ties it, so
+    # the port is known after reset although the last flop of a chain has no reset.
+    set gate [odb::dbInst_create $block $scan_out_gate_master scan_out_gate_$index]
+    set gated [odb::dbNet_create $block scan_out_gated_$index]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_mode_net
+    [$gate findITerm Y] connect $gated
     set net [[$block findBTerm "scan_out\[$index\]"] getNet]
     set joined 0
     while {!$joined} {
@@ -129,7 +138,10 @@ foreach chain $chains {
         set source [[$input getNet] getFirstOutput]
         if {$source ne "NULL" && [string match TIE* [[[$source getInst] getMaster] getName]]} {
             $input disconnect
-            $input connect $previous
+            $input connect $gated
+            set box [[$driver getInst] getBBox]
+            $gate setLocation [$box xMin] [$box yMin]
+            $gate setPlacementStatus PLACED
             set joined 1
         } else {
             set net [$input getNet]

@@ -129,6 +129,9 @@ class Netlist:
                     stops.append(("flop", name, parity))
                 elif pin == "A" and "Y" in pins and (BUFFER.match(cell) or INVERTER.match(cell)):
                     pending.append((pins["Y"], parity ^ bool(INVERTER.match(cell))))
+                elif pin == "A" and "Y" in pins and name.startswith("scan_out_gate_") and cell.startswith("AND2"):
+                    # the scan_mode gate in front of each scan_out passes the chain in shift mode
+                    pending.append((pins["Y"], parity))
         return stops
 
     def trace(self, chain):
