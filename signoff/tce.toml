@@ -94,3 +94,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain ones after the floorplan and are stitched by location after the first global placement, so the synthesized netlist has neither; scan_en is held low as the SoC holds it in functional use, where every scan flop loads D and each clock gate follows its enable"
+
+# Inputs the register map leaves unused
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "APB accesses are word-aligned, so the byte address bits 1:0 are ignored, and no register field lies above bit 21"
