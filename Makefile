@@ -25,7 +25,7 @@ include tools/checks.mk
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
-.PHONY: all ci ci-flow synth synth-units floorplan pdn scan global-place stitch place clock-tree route eco views flow \
+.PHONY: all ci ci-flow model-check synth synth-units floorplan pdn scan global-place stitch place clock-tree route eco views flow \
 	picture routed-picture check-floorplan check-floorplan-bad check-clock check-clock-bad check-reports \
 	check-reports-bad equiv equiv-routed early signoff clean FORCE
 .DELETE_ON_ERROR:
@@ -246,10 +246,14 @@ early: $(BUILD)/place/placed.def
 
 # Continuous integration: the bench, and the flow at full size through routing with its checks
 ci: ci-flow
-	signoff run signoff/tce.toml --only lock,design,bench --out $(BUILD)/signoff_bench
+	signoff run signoff/tce.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 
 ci-flow: eco check-reports check-reports-bad equiv-routed early check-floorplan check-floorplan-bad \
-	check-clock check-clock-bad
+	check-clock check-clock-bad check-reset check-reset-bad check-scan check-scan-bad model-check
+
+# The C model's own checks, and the faults they must catch
+model-check:
+	$(MAKE) -C model check check-bad
 
 # Sign-off: every result from the RTL to GDS and the views, the whole sign-off command, and the
 # project's own checks. All of them run, and the target fails if one does.
