@@ -7,8 +7,9 @@ set macro_masters {fakeram_256x64 fakeregfile_128x64}
 # Floorplan
 set core_utilization 0.63
 set aspect_ratio 2.0
-# Die width and height, fixed at RTL freeze. Empty: sized from the synthesized area.
-set die_size {}
+# Die width and height, fixed at RTL freeze (RTL be53e21), where the frozen netlist's cells and
+# macros (8,500 and 4,775 um2) filled 63% of the 206.82 x 102.33 um core.
+set die_size {208.98 104.49}
 set core_margin 1.08
 set macro_halo 1.08
 # The plan's regions are drawn on a core of 234 by 117 and scale with the core.
