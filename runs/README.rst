@@ -132,13 +132,32 @@ markers in the flow's rows and the kit's deck in sign-off's rows.
      - 0
      - 11,011 um2 of cells, 75.0% of the core
      - 79,744 placed
+   * - `008 <008_scan_out_gate.rst>`_, whole sign-off, recorded
+     - be53e21 (frozen)
+     - ce5d655
+     - sign-off: FAIL, routing (6 markers, pending)
+     - +8.9
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 6 router, 0 deck
+     - 10,962 um2 of cells, 74.8% of the core
+     - 77,967 placed
 
 The picture of run 001 is ``placed.png``, made by ``make picture``: RAM rows on the north edge with
 their pin channels, the west and east pin bands and the south pins. ``routed.png`` is the routed
-layout of run 007 (``make routed-picture``). The power grid is left out of both so that the cells
+layout of run 008 (``make routed-picture``). The power grid is left out of both so that the cells
 and wires show.
 
 ``make ci`` from an empty build folder (``BUILD=build/ci``, 8 threads) took 3 minutes 29 seconds
 at flow f2b7c56: the flow through detailed routing and the ECO, the gate on the routed reports and
 its bad input, the equivalence of the routed netlist with the RTL (15 s), ``signoff run --early``
 on the placed DEF (84 s), the floorplan and clock checks with their bad inputs, and the bench.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit be53e21. The outline is fixed from its netlist in
+``flow/settings.tcl``: die 208.98 x 104.49 um (21,836 um2), core 206.82 x 102.33 um (21,164 um2),
+with the netlist's cells and RAMs at 62.7% of the core. An RTL change from here on needs a reason
+from a report, a review or a failing test, named in its commit.
