@@ -94,8 +94,9 @@ figures come from its workload run.
        sideband register has no reset, and gate enables are forced on during
        reset.
      - ``reset_core`` and ``reset_apb``: resets between edges with valid
-       high, and an access in the first cycle after release. The gate-level
-       runs from random starts have not been run yet.
+       high, and an access in the first cycle after release. Every run also
+       passes on the synthesized and the final netlist from three random
+       starts and from all ones (sign-off ``gatesim``, run 008).
    * - DR-10
      - Four history banks and seven queue RAMs overflowed their thirds of the
        die.
@@ -109,7 +110,11 @@ figures come from its workload run.
      - medium
      - Every gate sits at a tap of equal depth, ungated registers hang on
        taps of the same depth, and the tree builder is given every gated net.
-     - The first trial clock tree, which has not been built yet.
+     - Run 004 (the first trees: the builder left 157 ps between gated
+       and free nets, so the flow balances the leaf nets itself) and every
+       tree since, measured by ``make check-clock``: run 008 has 315 ps of
+       insertion, 23 ps of skew and every port register within 1.7 ps of
+       the mean at SS.
    * - DR-12
      - The copy at a core reset release could take settings half written, or
        a snapshot that an APB reset had cleared.
