@@ -40,7 +40,7 @@ RAMs have typical-only views, so figures on paths through them, power and IR dro
 | Layers | signals M1 to M7, power M8 and M9 | met | sign-off `routing`, `make check-floorplan` |
 | Size | about 80,000 placed instances | 77,967 placed cells, 62,944 synthesized | sign-off `placement`, `size` |
 | Routing, DRC, LVS | clean | 6 router markers (open), DRC 0, LVS pass | sign-off `routing`, `drc`, `lvs` |
-| Timing views against flat timing | within 10 ps | latency and outputs within 1 ps; hold of `apb_paddr[5]` 18 ps off at SS (open) | `make check-views` |
+| Timing views against flat timing | within 10 ps | latency and outputs within 1 ps; hold of `apb_paddr[5]` 17.4 ps off at SS (open) | `make check-views` |
 | Function | bit-exact with the C model | 12 of 12 runs on RTL and netlists | sign-off `bench`, `gatesim`, `equiv`, `rtl` |
 | Coverage and mutants | 90%; 26 of 30 and 14 of 20 | lines 100%, branches 99.4%; 30 of 30, 19 of 20 | sign-off `coverage`, `mutants` |
 
@@ -54,8 +54,8 @@ They stand in `signoff/pending` with their figures.
   `u_queue.g_slice[5]`. The route reaches two pins along M4 into the RAM's supply stripes, which
   the flow's own router check does not report, so the ECO stage does not reroute them.
 - **Timing views.** The hold arcs of `apb_paddr[5]` and `apb_paddr[4]` in the Liberty views are
-  more pessimistic than flat extracted timing by 18.0 and 10.6 ps at SS (limit 10 ps). All other
-  arcs agree within 5.2 ps and the clock latency within 0.1 ps. The cause is not yet found.
+  more pessimistic than flat extracted timing by 17.4 and 10.3 ps at SS (limit 10 ps), and `apb_paddr[5]` by 12.8 ps at TT and 10.4 ps at FF. All other
+  arcs agree within 3.3 ps and the clock latency within 0.1 ps. The cause is not yet found.
 - Not run or not judged: the DRC deck ran on 47 of the die's 231 windows, as sign-off chooses;
   one mutant (`tce_sram_2p` read enable stuck at 1) survives because the RAM model holds its output
   between reads, so no port can show it; the APB reset during a settings copy is checked at the
