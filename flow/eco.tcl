@@ -2,6 +2,8 @@
 # the nets that change are routed again.
 source [file join [file dirname [info script]] setup.tcl]
 set out_dir $::env(FLOW_STAGE_DIR)
+# A report left by an earlier run of this stage would hide the route stage's markers.
+file delete -force $out_dir/route_drc.rpt
 read_db $::env(FLOW_STAGE_IN)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
