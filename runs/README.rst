@@ -143,6 +143,17 @@ markers in the flow's rows and the kit's deck in sign-off's rows.
      - 6 router, 0 deck
      - 10,962 um2 of cells, 74.8% of the core
      - 77,967 placed
+   * - `009 <009_route_markers.rst>`_, ``make signoff``, recorded
+     - be53e21 (frozen)
+     - fb6f8a5
+     - sign-off: PASS; own checks: views fail (pending)
+     - +8.9
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 10,962 um2 of cells, 74.8% of the core
+     - 77,967 placed
 
 The picture of run 001 is ``placed.png``, made by ``make picture``: RAM rows on the north edge with
 their pin channels, the west and east pin bands and the south pins. ``routed.png`` is the routed

@@ -9,15 +9,16 @@ evaluator lanes, which score eight candidate endpoint sets. The macro is one fla
 `tce`, clocked at 1.485 GHz, with four history RAMs and seven queue RAMs, and four instances sit
 side by side in the SoC, one per 4K120 stream.
 
-![Routed layout of run 008](runs/routed.png)
+![Routed layout of runs 008 and 009](runs/routed.png)
 
-**Status: not signed off.** The whole sign-off of the routed layout (run 008) passes 27 of its 28
-checks. Six router markers at the pins of one queue RAM, and the hold arcs of two APB address pins
-in the timing views, are still open (see Open items).
+**Status: not signed off.** On the routed layout of run 009, `make signoff` gives SIGNOFF PASS
+from the sign-off command, and every project check passes but one: the hold arcs of two APB
+address pins in the Liberty views differ from flat extracted timing by more than 10 ps (see Open
+items).
 
 ## Targets and results
 
-Figures from run 008 (RTL be53e21, frozen; flow ce5d655), at SS 0.63 V 100 C unless named. The
+Figures from run 009 (RTL be53e21, frozen; flow fb6f8a5), at SS 0.63 V 100 C unless named. The
 RAMs have typical-only views, so figures on paths through them, power and IR drop are estimates.
 
 | Target | Limit | Measured | Where |
@@ -39,7 +40,7 @@ RAMs have typical-only views, so figures on paths through them, power and IR dro
 | Clock pin | within 2 um of the SW corner | 1.02 um | `make check-floorplan` |
 | Layers | signals M1 to M7, power M8 and M9 | met | sign-off `routing`, `make check-floorplan` |
 | Size | about 80,000 placed instances | 77,967 placed cells, 62,944 synthesized | sign-off `placement`, `size` |
-| Routing, DRC, LVS | clean | 6 router markers (open), DRC 0, LVS pass | sign-off `routing`, `drc`, `lvs` |
+| Routing, DRC, LVS | clean | 0 router markers, DRC 0, LVS pass | sign-off `routing`, `drc`, `lvs` |
 | Timing views against flat timing | within 10 ps | latency and outputs within 1 ps; hold of `apb_paddr[5]` 17.4 ps off at SS (open) | `make check-views` |
 | Function | bit-exact with the C model | 12 of 12 runs on RTL and netlists | sign-off `bench`, `gatesim`, `equiv`, `rtl` |
 | Coverage and mutants | 90%; 26 of 30 and 14 of 20 | lines 100%, branches 99.4%; 30 of 30, 19 of 20 | sign-off `coverage`, `mutants` |
@@ -50,9 +51,6 @@ Power on the workload at TT is 65.9 mW, of which 30.7 mW is the RAMs' stated pow
 
 They stand in `signoff/pending` with their figures.
 
-- **Routing.** Six markers (M4 end-of-line and spacing) on two nets at the pins of queue RAM
-  `u_queue.g_slice[5]`. The route reaches two pins along M4 into the RAM's supply stripes, which
-  the flow's own router check does not report, so the ECO stage does not reroute them.
 - **Timing views.** The hold arcs of `apb_paddr[5]` and `apb_paddr[4]` in the Liberty views are
   more pessimistic than flat extracted timing by 17.4 and 10.3 ps at SS (limit 10 ps), and `apb_paddr[5]` by 12.8 ps at TT and 10.4 ps at FF. All other
   arcs agree within 3.3 ps and the clock latency within 0.1 ps. The cause is not yet found.
