@@ -86,3 +86,10 @@ max = 128.0
 [[goal]]
 figure = "bench_reuse_latency_cycles"
 max = 22
+
+# Outline fixed at RTL freeze: die 208.98 x 104.49 um, the 2:1 rectangle whose core holds the
+# frozen netlist's cells and RAMs at the specification's 63% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 21835.0
+max = 21837.0
