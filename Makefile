@@ -26,7 +26,7 @@ include tools/checks.mk
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 .PHONY: all ci ci-flow model-check synth synth-units floorplan pdn scan global-place stitch place clock-tree route eco views flow \
-	picture routed-picture check-floorplan check-floorplan-bad check-clock check-clock-bad check-reports \
+	picture routed-picture check-floorplan check-floorplan-bad check-pitch-bad check-clock check-clock-bad check-reports \
 	check-reports-bad equiv equiv-routed early signoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -214,6 +214,22 @@ check-floorplan-bad:
 	@python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def flow/settings.tcl; status=$$?; \
 	if [ $$status -eq 1 ]; then echo "check-floorplan-bad: the check failed, as it must"; \
 	else echo "check-floorplan-bad: the check ended with $$status on a design that breaks the floorplan"; exit 1; fi
+
+# Bad pitches for the targets check: the instances abutted, a channel one mesh pitch too narrow, and
+# a pitch half a mesh pitch off the supply mesh. Each must fail on exactly its own rules.
+PITCH_BAD := $(CHECKS)/pitch_bad
+
+check-pitch-bad: $(TARGETS_DEF) $(TARGETS_LEF) $(BUILD)/synth/tce.v
+	rm -rf $(PITCH_BAD) && mkdir -p $(PITCH_BAD)
+	python3 tests/cases/pitch_bad.py flow/settings.tcl $(TARGETS_LEF) $(PITCH_BAD)
+	@for case in abutted narrow offgrid; do \
+	    python3 scripts/check_targets.py $(TARGETS_DEF) $(TARGETS_LEF) $(BUILD)/synth/tce.v $(PITCH_BAD)/$$case.tcl \
+	        $(TARGETS_TECH_LEF) > $(PITCH_BAD)/$$case.log; status=$$?; grep '^FAIL' $(PITCH_BAD)/$$case.log; \
+	    grep '^FAIL' $(PITCH_BAD)/$$case.log | cut -c6-31 | sed 's/ *$$//' > $(PITCH_BAD)/$$case.failed; \
+	    if [ $$status -eq 1 ] && cmp -s $(PITCH_BAD)/$$case.failed $(PITCH_BAD)/$$case.expected; \
+	    then echo "check-pitch-bad: $$case fails on its own rules, as it must"; \
+	    else echo "check-pitch-bad: $$case ended with $$status, failing other rules than $(PITCH_BAD)/$$case.expected"; exit 1; fi; \
+	done
 
 # Insertion, skew and port registers of the built tree at SS
 check-clock: $(BUILD)/clock_tree/clock_tree.odb

@@ -75,3 +75,7 @@ set pad_delay 22.0
 set hold_margin 10.0
 # Hold slack that the ECO on extracted wires keeps in hand
 set eco_hold_margin 5.0
+
+# Integration
+# Origin to origin of neighbouring instances in the parent, a whole number of mesh pitches
+set instance_pitch 237.6
