@@ -119,13 +119,15 @@ check-views-bad: $(VIEW_FILES)
 	then echo "check-views-bad: the skewed arc and the missing latency fail, as they must"; \
 	else echo "check-views-bad: the check ended with $$status on a bad view"; exit 1; fi
 
-# Targets that sign-off leaves out, on the final layout and its abstract: Vt mix, clock gating and
-# the west and east pin pairs
+# Targets that sign-off leaves out, on the final layout and its abstract: Vt mix, clock gating,
+# the west and east pin pairs, and the neighbour at the instance pitch
 TARGETS_DEF ?= $(BUILD)/eco/final.def
 TARGETS_LEF ?= $(VIEW_DIR)/tce.lef
+TARGETS_TECH_LEF ?= $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+TARGETS_ARGS = $(BUILD)/synth/tce.v flow/settings.tcl $(TARGETS_TECH_LEF)
 
 check-targets: $(TARGETS_DEF) $(TARGETS_LEF) $(BUILD)/synth/tce.v
-	python3 scripts/check_targets.py $(TARGETS_DEF) $(TARGETS_LEF) $(BUILD)/synth/tce.v
+	python3 scripts/check_targets.py $(TARGETS_DEF) $(TARGETS_LEF) $(TARGETS_ARGS)
 
 # Bad inputs: LVT logic made SLVT, one gate without its enable, one east pin moved. Each must fail.
 TARGETS_BAD := $(CHECKS)/targets_bad
@@ -133,7 +135,7 @@ TARGETS_BAD := $(CHECKS)/targets_bad
 check-targets-bad: $(TARGETS_DEF) $(TARGETS_LEF) $(BUILD)/synth/tce.v
 	rm -rf $(TARGETS_BAD) && mkdir -p $(TARGETS_BAD)
 	python3 tests/cases/targets_bad.py $(TARGETS_DEF) $(TARGETS_LEF) $(TARGETS_BAD)/bad.def $(TARGETS_BAD)/bad.lef
-	@python3 scripts/check_targets.py $(TARGETS_BAD)/bad.def $(TARGETS_BAD)/bad.lef $(BUILD)/synth/tce.v \
+	@python3 scripts/check_targets.py $(TARGETS_BAD)/bad.def $(TARGETS_BAD)/bad.lef $(TARGETS_ARGS) \
 	    > $(TARGETS_BAD)/check.log; status=$$?; grep -v '^       ' $(TARGETS_BAD)/check.log; \
 	if [ $$status -eq 1 ] && [ $$(grep -cE '^FAIL (SLVT share|gate enables driven|abstract pin pairs) ' $(TARGETS_BAD)/check.log) -eq 3 ]; \
 	then echo "check-targets-bad: the three faults fail, as they must"; \
