@@ -8,6 +8,7 @@ read_sdc $::env(FLOW_SDC)
 unset_timing_derate
 set_clock_uncertainty 0.0 [all_clocks]
 read_spef $::env(FLOW_SPEF)
+flow_hook before_timing_model
 set corner [lindex $::env(FLOW_CORNERS) 0]
 write_timing_model -corner $corner -library_name [file rootname [file tail $::env(FLOW_VIEW)]] -cell_name tce $::env(FLOW_VIEW)
 report_clock_latency -digits 1
