@@ -182,7 +182,7 @@ $(VIEWS)/sdc/inputs.sum: $(SDC_ALL) FORCE
 $(VIEWS)/sdc/tce_func.sdc: $(VIEWS)/sdc/inputs.sum
 	for file in $(SDC_ALL); do grep -v set_driving_cell $$file > $(@D)/$$(basename $$file); done
 
-$(VIEWS)/tce_%.lib: $(BUILD)/eco/final.def $(VIEWS)/sdc/tce_func.sdc flow/timing_model.tcl flow/setup.tcl
+$(VIEWS)/tce_%.lib: $(BUILD)/eco/final.def $(VIEWS)/sdc/tce_func.sdc flow/timing_model.tcl flow/setup.tcl $(wildcard tools/hooks/*.tcl)
 	FLOW_STAGE_IN=$(BUILD)/eco/final.odb FLOW_SDC=$(VIEWS)/sdc/tce_func.sdc FLOW_SPEF=$(BUILD)/eco/final.spef \
 	    FLOW_CORNERS=$(call view_corner,$*) FLOW_VIEW=$@ $(LAYOUT) flow/timing_model.tcl > $(VIEWS)/lib_$*.log 2>&1 \
 	    || { tail -20 $(VIEWS)/lib_$*.log; exit 1; }
