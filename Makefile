@@ -160,6 +160,7 @@ CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc
 view_corner = $(if $(filter ss,$(1)),slow,$(if $(filter ff,$(1)),fast,typical))
 
 views: $(VIEWS)/tce.gds $(VIEWS)/tce.lef $(VIEWS)/tce_ss.lib $(VIEWS)/tce_tt.lib $(VIEWS)/tce_ff.lib \
+	$(VIEWS)/tce_shift_ss.lib $(VIEWS)/tce_shift_tt.lib $(VIEWS)/tce_shift_ff.lib \
 	$(VIEWS)/tce.v $(VIEWS)/tce.spef $(VIEWS)/tce.sdc
 
 # The RAMs have no layout in the kit and stay empty cells of their name.
@@ -186,6 +187,12 @@ $(VIEWS)/tce_%.lib: $(BUILD)/eco/final.def $(VIEWS)/sdc/tce_func.sdc flow/timing
 	FLOW_STAGE_IN=$(BUILD)/eco/final.odb FLOW_SDC=$(VIEWS)/sdc/tce_func.sdc FLOW_SPEF=$(BUILD)/eco/final.spef \
 	    FLOW_CORNERS=$(call view_corner,$*) FLOW_VIEW=$@ $(LAYOUT) flow/timing_model.tcl > $(VIEWS)/lib_$*.log 2>&1 \
 	    || { tail -20 $(VIEWS)/lib_$*.log; exit 1; }
+
+# Shift mode: the scan ports' arcs at the shift clock, for the parent's test constraints
+$(VIEWS)/tce_shift_%.lib: $(BUILD)/eco/final.def $(VIEWS)/sdc/tce_func.sdc flow/timing_model.tcl flow/setup.tcl $(wildcard tools/hooks/*.tcl)
+	FLOW_STAGE_IN=$(BUILD)/eco/final.odb FLOW_SDC=$(VIEWS)/sdc/tce_shift.sdc FLOW_SPEF=$(BUILD)/eco/final.spef \
+	    FLOW_CORNERS=$(call view_corner,$*) FLOW_VIEW=$@ $(LAYOUT) flow/timing_model.tcl > $(VIEWS)/lib_shift_$*.log 2>&1 \
+	    || { tail -20 $(VIEWS)/lib_shift_$*.log; exit 1; }
 
 $(VIEWS)/tce.v $(VIEWS)/tce.spef $(VIEWS)/tce.sdc: $(VIEWS)/tce.%: $(BUILD)/eco/final.def
 	mkdir -p $(@D)
