@@ -3,7 +3,7 @@ Chalcedony-TCE interface
 
 This document gives what is seen at the ports and registers of ``tce``,
 fully enough to verify the macro from. The function behind it (formats,
-conversion, candidates, errors) is in the specification (doc/spec.rst).
+conversion, candidates, errors) is in the specification.
 
 Ports
 -----

@@ -14,11 +14,11 @@ encoded block, the block's updated history record and the block's tag. Blocks
 of one frame may leave out of order.
 
 The macro is one flat level, ``tce``, clocked at 1.485 GHz (673.4 ps) at the
-slow corner. Four instances are placed side by side, one per 4K120 stream,
-and chain the frame sideband from west to east.
+slow corner. Four instances are placed in a row, one per 4K120 stream, and
+neighbouring instances chain the frame sideband from west to east.
 
 Ports, registers and every case in which two requests meet on one resource
-are in the interface specification (doc/interface.rst). This document gives
+are in the interface specification. This document gives
 the function, the formats, the micro-architecture, the floorplan and the
 clocking. The C model in ``model/`` follows it bit for bit.
 
@@ -397,7 +397,7 @@ rises, and the first frame after the reset runs with reuse inactive.
 pending apply is dropped. The core keeps the settings it is using. A copy in
 progress is not torn (see Settings handshake).
 
-The frame sideband register has no reset, so abutted instances chain
+The frame sideband register has no reset, so neighbouring instances chain
 ``frame_in`` to ``frame_out`` even while one of them is in reset.
 
 
@@ -560,10 +560,19 @@ broadcast east to the lanes with a register stage halfway.
 
 Every ``pix_`` pin and its ``enc_`` partner of the same field and bit sit at
 the same offset from the south edge, and so do ``frame_in[i]`` and
-``frame_out[i]``, so abutted instances line up. The history pins take their
-own band of the west edge. APB, scan and reset pins are on the south edge,
-and ``clk`` within 2 um of the southwest corner, where the media engine's
-clock spine ends.
+``frame_out[i]``, so neighbouring instances line up. The history pins take
+their own band of the west edge. APB, scan and reset pins are on the south
+edge, and ``clk`` within 2 um of the southwest corner, where the media
+engine's clock spine ends.
+
+Four instances are placed in a row at a pitch of 237.6 um, eleven pitches of
+the supply mesh, which leaves a routing channel of 28.62 um between
+neighbours. Instances never abut, because each ``enc_`` pin would meet the
+``pix_`` pin on its M4 track and the parent may not route signals over the
+macro. The channel carries the 497 ``pix_``, ``hist_`` and ``enc_`` nets out
+on M5 and M7, for which it needs at least 19.20 um, and the frame sideband
+crosses it on straight M4 wires from ``frame_out[i]`` to ``frame_in[i]``. The
+integration notes derive both figures.
 
 
 Clocking and power
