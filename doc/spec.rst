@@ -487,6 +487,14 @@ current one that the lanes evaluate and the next one, read a block ahead.
 ``tce_cand`` builds the next block's eight candidates and palettes while the
 lanes work on the current block, so the lanes never wait between blocks.
 
+A block that goes to full search is read once from each queue RAM, seven RAM
+reads in all, and a reused block costs none. For each entry the queue raises
+the read request of all seven slices in one cycle, each RAM sees ``ren_in``
+high in the next, and each output register loads in the cycle after that.
+The output registers are the prefetch stage and hold the entry until the
+window takes it, so the design never uses ``rdata_out`` later than the cycle
+after its read and does not need the RAM to hold it.
+
 Lanes work in evaluation order k = 16c + p (candidate c, pixel p). In each
 cycle lane l takes evaluation K + l, where K advances by L each cycle, so the
 128 evaluations of a block take 128/L cycles. Where L does not divide 128, a

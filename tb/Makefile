@@ -20,6 +20,7 @@ plusargs = $(or $(PLUSARGS_$(1)),+test=$(1))
 PERIOD_NS := 0.6734
 RUN ?= $(RUNS)
 VERILATOR_FLAGS ?=
+BUILD_JOBS ?= 4
 
 # Runs every entry of RUN with the command $(1) and logs to $(2). A run
 # passes when the last line the bench printed is BENCH PASS.
@@ -32,19 +33,44 @@ define run_all
 	@! grep -q ' FAIL ' $(2)/summary.txt
 endef
 
-.PHONY: all build run fourstate clean
+.PHONY: all build run fourstate bad clean
 all: run
 
 build: $(BUILD)/verilator/tce_tb
 
 $(BUILD)/verilator/tce_tb: $(SOURCES) $(ROOT)/tb/Makefile
 	mkdir -p $(BUILD)
-	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 8 --top tce_tb $(VERILATOR_FLAGS) \
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(BUILD_JOBS) --top tce_tb $(VERILATOR_FLAGS) \
 	  --Mdir $(BUILD)/verilator -o tce_tb $(SOURCES) > $(BUILD)/verilator.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/verilator.log; exit 1; }
 
 run: $(BUILD)/verilator/tce_tb
 	$(call run_all,$(BUILD)/verilator/tce_tb,$(BUILD)/logs)
+
+# Bad inputs of the queue read checks. Each patch of tests/cases goes into a copy
+# of the RTL under build/tests, and its run must end in BENCH FAIL with an error
+# that matches the pattern given.
+BAD := $(ROOT)/build/tests
+BAD_CASES := queue_read_done queue_extra_read
+BAD_RUN_queue_read_done := workload
+BAD_ERROR_queue_read_done := tag [0-9a-f]*: block
+BAD_RUN_queue_extra_read := workload
+BAD_ERROR_queue_extra_read := queue RAM reads for
+
+bad:
+	@set -e; $(foreach name,$(BAD_CASES), \
+	    rm -rf $(BAD)/$(name) && mkdir -p $(BAD)/$(name) && cp -r $(ROOT)/rtl $(BAD)/$(name)/; \
+	    patch -s -d $(BAD)/$(name) -p1 < $(ROOT)/tests/cases/$(name).patch; \
+	    verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(BUILD_JOBS) --top tce_tb \
+	      --Mdir $(BAD)/$(name)/verilator -o tce_tb $(subst $(ROOT)/rtl/,$(BAD)/$(name)/rtl/,$(SOURCES)) \
+	      > $(BAD)/$(name)/verilator.log 2>&1 || { tail -n 30 $(BAD)/$(name)/verilator.log; exit 1; }; \
+	    (cd $(ROOT) && $(BAD)/$(name)/verilator/tce_tb $(call plusargs,$(BAD_RUN_$(name))) +period_ns=$(PERIOD_NS) \
+	      > $(BAD)/$(name)/run.log 2>&1) || true; \
+	    line=$$(grep -m 1 'ERROR.*$(BAD_ERROR_$(name))' $(BAD)/$(name)/run.log || true); \
+	    if grep -q 'BENCH FAIL' $(BAD)/$(name)/run.log && [ -n "$$line" ]; then \
+	        echo "$(name), $(BAD_RUN_$(name)):$$line"; \
+	    else echo "$(name): the $(BAD_RUN_$(name)) run did not fail as it must ($(BAD)/$(name)/run.log)"; exit 1; fi;)
+	@echo "BENCH BAD PASS"
 
 -include $(ROOT)/tools/sim.mk
 

@@ -22,6 +22,10 @@ module tce_tb;
   // flight. Only a gross loss of flow control goes past it.
   localparam int HELD_LIMIT = 160;
 
+  // Queue RAM reads of a block that goes to full search, one in each of the
+  // seven slices. A reused block costs none.
+  localparam int QUEUE_READS_PER_BLOCK = 7;
+
   // Clocks
   localparam real CLK_PERIOD_DEFAULT_NS = 0.6734;
   localparam real APB_HALF_NS = 2.5;
@@ -1340,6 +1344,24 @@ module tce_tb;
     if (barrier_apply_most >= 0) $display("FIGURE frame_barrier_apply_cycles %0d", barrier_apply_most);
   endtask
 
+  // Queue RAM reads, counted by the RAM model from the end of the power-on
+  // reset. A block lost in an abort was written and never read, so runs with
+  // an abort are left out.
+  longint unsigned queue_reads_start = 0;
+
+  task automatic check_queue_reads();
+    longint unsigned reads;
+    longint unsigned searched;
+    for (int f = 0; f < frame_count; f++)
+      if (frame_aborted(f)) return;
+    reads = fakeregfile_128x64_counts::reads - queue_reads_start;
+    searched = longint'(beats_checked - beats_reused);
+    $display("queue RAM reads: %0d for %0d searched blocks", reads, searched);
+    if (reads != QUEUE_READS_PER_BLOCK * searched)
+      report_error($sformatf("%0d queue RAM reads for %0d searched blocks, expected %0d a block", reads,
+                             searched, QUEUE_READS_PER_BLOCK));
+  endtask
+
   // Sequencer
   initial begin : sequencer
     int polls;
@@ -1377,6 +1399,7 @@ module tce_tb;
       rst_n = 1'b1;
     end
     power_on_done = 1;
+    queue_reads_start = fakeregfile_128x64_counts::reads;
 
     // reset values
     stage = "registers after power-on";
@@ -1427,6 +1450,7 @@ module tce_tb;
     end
     if (is_test("reset_core") && resets_with_ready == 0)
       report_error("no core reset fell in a cycle with pix_tready high");
+    check_queue_reads();
     if (is_test("workload")) report_figures();
     $display("simulated %0d core cycles", cycle);
     if (error_count > 0) finish_failed($sformatf("%0d errors", error_count));
