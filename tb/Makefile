@@ -47,15 +47,22 @@ $(BUILD)/verilator/tce_tb: $(SOURCES) $(ROOT)/tb/Makefile
 run: $(BUILD)/verilator/tce_tb
 	$(call run_all,$(BUILD)/verilator/tce_tb,$(BUILD)/logs)
 
-# Bad inputs of the queue read checks. Each patch of tests/cases goes into a copy
-# of the RTL under build/tests, and its run must end in BENCH FAIL with an error
-# that matches the pattern given.
+# Bad inputs of the queue read and settings checks. Each patch of tests/cases goes
+# into a copy of the RTL under build/tests, and its run must end in BENCH FAIL with
+# an error that matches the pattern given.
 BAD := $(ROOT)/build/tests
-BAD_CASES := queue_read_done queue_extra_read
+BAD_CASES := queue_read_done queue_extra_read settings_apply_kept settings_request_lost \
+             settings_release_skipped
 BAD_RUN_queue_read_done := workload
 BAD_ERROR_queue_read_done := tag [0-9a-f]*: block
 BAD_RUN_queue_extra_read := workload
 BAD_ERROR_queue_extra_read := queue RAM reads for
+BAD_RUN_settings_apply_kept := reset_apb
+BAD_ERROR_settings_apply_kept := frame 10 tag
+BAD_RUN_settings_request_lost := reset_apb
+BAD_ERROR_settings_request_lost := frame 11 tag
+BAD_RUN_settings_release_skipped := reset_core
+BAD_ERROR_settings_release_skipped := frame 12 tag
 
 bad:
 	@set -e; $(foreach name,$(BAD_CASES), \

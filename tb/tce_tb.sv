@@ -242,6 +242,25 @@ module tce_tb;
     return s;
   endfunction
 
+  // Settings that differ from s in every field
+  function automatic settings_t settings_apart(input settings_t s);
+    settings_t a;
+    a.codec = ~s.codec;
+    a.history = ~s.history;
+    a.reuse = ~s.reuse;
+    a.threshold = ~s.threshold;
+    a.coefs = ~s.coefs;
+    return a;
+  endfunction
+
+  function automatic bit settings_share_field(input settings_t a, input settings_t b);
+    if (a.codec == b.codec || a.history == b.history || a.reuse == b.reuse || a.threshold == b.threshold)
+      return 1;
+    for (int k = 0; k < 9; k++)
+      if (a.coefs[13 * k +: 13] == b.coefs[13 * k +: 13]) return 1;
+    return 0;
+  endfunction
+
   function automatic string settings_text(input settings_t s);
     return $sformatf("codec %0d history %0d reuse %0d threshold %0d coefs %h",
                      s.codec, s.history, s.reuse, s.threshold, s.coefs);
@@ -912,7 +931,9 @@ module tce_tb;
 
   // The media engine drops its valids at the first edge of a reset and
   // starts again at a frame boundary after it.
-  task automatic core_reset_hold(input int next);
+  // With in_copy the reset fell in a copy, so APPLY may still read 1 and the
+  // registers are left alone until the copy at release has run.
+  task automatic core_reset_hold(input int next, input bit in_copy = 0);
     stage = $sformatf("core reset before frame %0d", next);
     core_resets++;
     repeat (4) @(posedge clk);
@@ -927,8 +948,8 @@ module tce_tb;
     if (is_test("reset_core")) begin
       apb_expect(ADDR_STATUS, 32'h0, 1, "STATUS during core reset");
       apb_write(ADDR_STATUS, 32'h3, 1);
-      check_registers("registers during core reset");
-      if (next < frame_count && frame_program(next)) begin
+      if (!in_copy) check_registers("registers during core reset");
+      if (!in_copy && next < frame_count && frame_program(next)) begin
         write_settings(frame_settings(next));
         programmed_in_reset = 1;
       end
@@ -1005,10 +1026,31 @@ module tce_tb;
     core_reset_hold(next);
   endtask
 
+  // A core reset right after an apply between frames, while its copy runs.
+  // Whether the copy completes first or is abandoned and runs again at
+  // release, the registers still hold the frame's settings, so the frame runs
+  // on them with no apply after the reset.
+  task automatic core_reset_in_commit(input int f);
+    settings_t s;
+    s = frame_settings(f);
+    stage = $sformatf("core reset in the commit of frame %0d", f);
+    if (settings_share_field(s, active))
+      report_error($sformatf("frame %0d: its settings share a field with the frame before", f));
+    write_settings(s);
+    apb_write(ADDR_APPLY, 32'h1, 0);
+    @(posedge clk);
+    #(between_edges(clk_period_ns));
+    rst_n = 1'b0;
+    core_reset_hold(f, 1);
+    check_registers("registers after a core reset in a copy");
+  endtask
+
   // With during_access the reset falls in the enable phase of a read, while
-  // apb_pready is high.
-  task automatic apb_reset_pulse(input bit during_access);
-    if (during_access) begin
+  // apb_pready is high. With at_once it falls before the next edge.
+  task automatic apb_reset_pulse(input bit during_access, input bit at_once = 0);
+    if (at_once) begin
+      #(between_edges(APB_HALF_NS));
+    end else if (during_access) begin
       @(negedge apb_pclk);
       apb_drive(1'b1, 1'b0, 1'b0, ADDR_CTRL, 32'h0);
       @(posedge apb_pclk);
@@ -1050,12 +1092,50 @@ module tce_tb;
     program_frame(f, 0);
   endtask
 
+  // An APB reset in the copy of a frame whose settings are the reset values.
+  // Both outcomes allowed (the copy completes with the snapshot taken before
+  // the reset, or is taken again after it) then give the reset values, so the
+  // frame runs on what the copy left, with no apply after the reset. The
+  // settings in use before differ in every field, so a lost, mixed or cleared
+  // copy shows in the frame's blocks. The first such reset falls in the
+  // apb_pclk cycle after the APPLY write and reaches the APB logic before the
+  // grant can rise. The second falls a cycle later, and the core copies
+  // while the reset passes through its synchronizer.
+  int apb_copy_resets = 0;
+
+  task automatic apb_reset_in_copy(input int f);
+    settings_t s;
+    s = frame_settings(f);
+    drain(f - 1);
+    stage = $sformatf("APB reset in the copy of frame %0d", f);
+    if (settings_share_field(s, active))
+      report_error($sformatf("frame %0d: the settings before share a field with the reset values", f));
+    write_settings(s);
+    apb_write(ADDR_APPLY, 32'h1, 0);
+    active_known = 0;
+    apb_reset_pulse(0, apb_copy_resets % 2 == 0);
+    apb_copy_resets++;
+    apb_expect(ADDR_CTRL, 32'h0, 0, "CTRL in the first cycle after APB reset", 1);
+    check_registers("registers after APB reset in a copy");
+    poll_apply();
+    active = s;
+    active_known = 1;
+  endtask
+
+  // An APB reset in mid-frame, while an apply waits for the frame to drain.
+  // The reset drops the apply, so the core keeps the frame's settings. Egress
+  // is held meanwhile, so the frame cannot drain before the reset.
   task automatic apb_reset_in_traffic(input int f);
     int half;
     stage = $sformatf("APB reset in frame %0d", f);
     half = frame_blocks(f) / 2;
     wait (pix_frame == f && !pix_start_request && (pix_next >= half || pix_finished_frame == f));
+    hold_egress = 1;
+    write_settings(settings_apart(active));
+    apb_write(ADDR_APPLY, 32'h1, 0);
+    apb_expect(ADDR_APPLY, 32'h1, 0, "APPLY while the frame is open");
     apb_reset_pulse(1);
+    hold_egress = 0;
     apb_expect(ADDR_ID, ID_VALUE, 0, "ID in the first cycle after APB reset", 1);
     check_registers("registers after APB reset");
   endtask
@@ -1108,7 +1188,8 @@ module tce_tb;
 
     if (frame_apb_reset(f)) begin
       if (is_test("reset_apb") && frame_program(f)) begin
-        apb_reset_in_commit(f);
+        if (frame_settings(f) === reset_settings()) apb_reset_in_copy(f);
+        else apb_reset_in_commit(f);
         programmed_in_reset = 1;
       end else if (!is_test("reset_apb") || f == 0) begin
         apb_reset_pulse(0);
@@ -1116,7 +1197,14 @@ module tce_tb;
       end
     end
 
-    if (frame_core_reset(f) && !after_abort) core_reset_between(f);
+    if (frame_core_reset(f) && !after_abort) begin
+      if (is_test("reset_core") && frame_program(f)) begin
+        core_reset_in_commit(f);
+        programmed_in_reset = 1;
+      end else begin
+        core_reset_between(f);
+      end
+    end
 
     if (frame_program(f) && !programmed_in_reset) begin
       refuse = 0;
