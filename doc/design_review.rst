@@ -25,7 +25,11 @@ figures come from its workload run.
        the RAM output registers. The candidate unit works on the next block
        while the lanes evaluate the current one.
      - ``workload``: 16 cycles a block at 8 lanes, 128 lane-cycles against
-       the limit of 128.
+       the limit of 128. Every run without an abort counts seven queue RAM
+       reads for each searched block and none for a reused one, and the RAM
+       model keeps its read data only for the cycle after a read, so an
+       output register loaded at any other time gives a wrong block
+       (``make -C tb bad``, sign-off mutant 93).
    * - DR-2
      - The frame barrier counted in the throughput figures, 8 + 15/1024
        cycles a block for an all-reuse frame against the limit of 8.0.
@@ -124,8 +128,16 @@ figures come from its workload run.
        and after an APB reset a new one waits until the request synchronizer
        has refilled.
      - ``reset_core`` (settings written during the reset are copied at
-       release) and ``reset_apb``. The testbench applies again after an APB
-       reset, so a torn copy would be repaired before it could be seen.
+       release, and a core reset in the copy of an apply is followed by two
+       frames with no apply) and ``reset_apb`` (an apply dropped by an APB
+       reset in mid-frame, and APB resets in the copy of the reset values
+       before the grant and after the core has copied, each followed by a
+       frame with no apply). Each frame is compared with the model under the
+       settings the specification leaves in force, and ``make -C tb bad``
+       shows three faults of the handshake that only these frames catch. An
+       APB reset in the copy of other settings is still followed by a new
+       apply, which would repair a torn copy, and the reuse enable and
+       threshold of a copy of the reset values cannot show.
    * - DR-13
      - An apply set between frames could miss the next frame.
      - medium
