@@ -124,7 +124,7 @@ $(BUILD)/place/placed.def: $(BUILD)/place/inputs.sum
 # Clock tree and timing repair at SS and FF
 clock-tree: $(BUILD)/clock_tree/clock_tree.odb
 
-$(BUILD)/clock_tree/inputs.sum: $(BUILD)/place/placed.def flow/clock_tree.tcl flow/clock_report.tcl flow/setup.tcl flow/settings.tcl $(SDC_ALL) $(wildcard tools/hooks/*.tcl) flow/ports.tcl FORCE
+$(BUILD)/clock_tree/inputs.sum: $(BUILD)/place/placed.def flow/clock_tree.tcl flow/scan_reorder.tcl flow/clock_report.tcl flow/setup.tcl flow/settings.tcl $(SDC_ALL) $(wildcard tools/hooks/*.tcl) flow/ports.tcl FORCE
 	$(stamp)
 
 $(BUILD)/clock_tree/clock_tree.odb: $(BUILD)/clock_tree/inputs.sum

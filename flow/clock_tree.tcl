@@ -303,6 +303,9 @@ foreach entry $ram_clocks {
 }
 detailed_placement
 
+# Scan chains in leaf order
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # Constraints against the built tree
 # Port budgets count from the mean arrival, which exists only now.
 set ::clock_tree_built 1

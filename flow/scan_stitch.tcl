@@ -1,4 +1,5 @@
-# Scan chains stitched by location after the first global placement
+# Scan chains stitched by location after the first global placement. The clock tree stage keeps
+# each chain's flops and ports and orders them by leaf.
 source [file join [file dirname [info script]] setup.tcl]
 set out_dir $::env(FLOW_STAGE_DIR)
 read_db $::env(FLOW_STAGE_IN)
@@ -99,7 +100,8 @@ foreach entry $order {
 # SDFH has only QN, so each flop passes its value on inverted. The shift test needs the parity of
 # every position, which the chain list records.
 set listing [open $out_dir/scan_chains.txt w]
-puts $listing "# Scan chains of the tce macro, written by flow/scan_stitch.tcl."
+puts $listing "# Scan chains of the tce macro by location, written by flow/scan_stitch.tcl. The clock tree stage"
+puts $listing "# orders them by leaf and writes its own list."
 puts $listing "# Chain c runs from scan_in\[c\] to scan_out\[c\]. A flop holds the bit shifted in at scan_in"
 puts $listing "# inverted when its inversion is 1. scan_out carries the last flop's QN (gated by scan_mode), so it"
 puts $listing "# is inverted when the chain's length is odd."
