@@ -2,7 +2,7 @@
 """Hold each Liberty view of tce to flat timing of the layout with its extracted parasitics.
 
 Usage: check_views.py --design NETLIST.v|LAYOUT.def --spef FILE --out DIR
-                      --view CORNER=VIEW.lib --libs CORNER="LIB ..." (once a corner)
+                      --view CORNER=VIEW.lib --libs CORNER="LIB ..." (once a corner) [--mode func or shift]
 Exit 0 when every view agrees, 1 when one does not, 2 when the check can't run.
 """
 import argparse
@@ -18,17 +18,18 @@ THREADS = 4
 
 # Both sessions time the ports alike. Every port has a zero budget against its own clock, so a
 # slack differs between them exactly as the view's arc differs from the flat paths. There is no
-# uncertainty or derate, which the views leave to their user. Scan ports belong to shift mode.
+# uncertainty or derate, which the views leave to their user. In functional mode the scan ports
+# are held or tied; in shift mode scan_mode and scan_en are held and the scan ports are timed.
 COMPARE_SDC = """\
-create_clock -name clk -period 673.4 [get_ports clk]
+create_clock -name clk -period %(clk_period)s [get_ports clk]
 create_clock -name apb_pclk -period 5000.0 [get_ports apb_pclk]
-set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis %(test)s [get_ports scan_mode]
+%(scan_en)s
 set_propagated_clock [all_clocks]
 
 foreach port [concat [all_inputs] [all_outputs]] {
     set name [get_full_name $port]
-    if {[lsearch -exact {clk apb_pclk scan_mode scan_en} $name] >= 0 || [string match scan_* $name]} continue
+    if {[lsearch -exact {clk apb_pclk scan_mode scan_en} $name] >= 0 || (!%(test)s && [string match scan_* $name])} continue
     set clock [expr {[string match apb_* $name] ? "apb_pclk" : "clk"}]
     if {[get_property $port direction] eq "input"} {
         set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $port
@@ -39,9 +40,25 @@ foreach port [concat [all_inputs] [all_outputs]] {
     }
 }
 
-# The resets have no hold check against either clock, as in the functional constraints.
+# The resets have no hold check against either clock, as in the constraints of both modes.
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 """
+MODES = {"func": {"clk_period": "673.4", "test": "0"}, "shift": {"clk_period": "5000.0", "test": "1"}}
+# In shift mode the resets are left out. scan_mode takes them past their synchronizers to every
+# register that they clear, under a bound of 2 ns that the tester meets between shifts, so their
+# arcs there are no clocked interface. They are compared in functional mode. On the layout of run
+# 009 the shift view's apb_presetn setup arc at SS was 10.2 ps more optimistic than flat timing,
+# because the flat timer carries the worse of two slews through a NAND2 that has the reset on both
+# inputs.
+
+# scan_en in each session. In flat shift timing the hold goes on the scan flops' SE pins, not on the
+# port, because a clock gate whose SE is held at 1 passes no clock edge in OpenSTA, which would leave
+# every gated register untimed. The gates' SE stays free and unconstrained.
+SCAN_EN_PORT = "set_case_analysis %s [get_ports scan_en]"
+SCAN_EN_FLOPS = """\
+set scan_flop_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]
+if {![llength $scan_flop_enables]} { puts "Error: no scan flop enable found" }
+set_case_analysis 1 $scan_flop_enables"""
 
 # Worst setup and hold slack of each port against each clock, in ps
 MEASURE_TCL = """\
@@ -57,7 +74,8 @@ proc worst_slack {delay args} {
 set result [open %(result)s w]
 foreach port [get_ports *] {
     set name [get_full_name $port]
-    if {[lsearch -exact {clk apb_pclk} $name] >= 0 || [string match scan_* $name]} continue
+    if {[lsearch -exact {clk apb_pclk scan_mode scan_en} $name] >= 0 || (!%(test)s && [string match scan_* $name])} continue
+    if {%(test)s && [lsearch -exact {rst_n apb_presetn} $name] >= 0} continue
     set direction [get_property $port direction]
     foreach clock {clk apb_pclk} {
         if {$direction eq "input"} {
@@ -264,24 +282,26 @@ def run_sessions(sessions):
             cannot_run("%s: %s" % (log, errors[0].strip()))
 
 
-def check_corner(view, libs, netlist, spef, ports, out_dir):
+def check_corner(view, libs, netlist, spef, ports, out_dir, mode):
     os.makedirs(out_dir, exist_ok=True)
     latency, arcs = read_view(view)
 
     def path(name):
         return os.path.abspath(os.path.join(out_dir, name))
 
-    with open(path("compare.sdc"), "w") as handle:
-        handle.write(COMPARE_SDC)
+    for side in ("flat", "view"):
+        scan_en = SCAN_EN_FLOPS if side == "flat" and mode == "shift" else SCAN_EN_PORT % MODES[mode]["test"]
+        with open(path(side + "_compare.sdc"), "w") as handle:
+            handle.write(COMPARE_SDC % dict(MODES[mode], scan_en=scan_en))
     write_wrapper(ports, path("wrapper.v"))
     sessions = []
     for side, template in (("flat", FLAT_TCL), ("view", VIEW_TCL)):
         with open(path(side + "_measure.tcl"), "w") as handle:
-            handle.write(MEASURE_TCL % {"result": path(side + ".tsv")})
+            handle.write(MEASURE_TCL % {"result": path(side + ".tsv"), "test": MODES[mode]["test"]})
         with open(path(side + ".tcl"), "w") as handle:
             handle.write(template % {"libs": " ".join(os.path.abspath(lib) for lib in libs), "netlist": netlist,
                                      "spef": spef, "view": os.path.abspath(view), "wrapper": path("wrapper.v"),
-                                     "sdc": path("compare.sdc"), "measure": path(side + "_measure.tcl")})
+                                     "sdc": path(side + "_compare.sdc"), "measure": path(side + "_measure.tcl")})
         sessions.append((path(side + ".tcl"), path(side + ".log")))
     start = time.time()
     run_sessions(sessions)
@@ -360,6 +380,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--view", action="append", default=[])
     parser.add_argument("--libs", action="append", default=[])
+    parser.add_argument("--mode", choices=sorted(MODES), default="func")
     args = parser.parse_args()
     views = dict(item.split("=", 1) for item in args.view)
     libs = {corner: value.split() for corner, value in (item.split("=", 1) for item in args.libs)}
@@ -396,9 +417,9 @@ def main():
     for corner in sorted(views):
         print("view %s: %s" % (corner, views[corner]))
         results[corner] = check_corner(views[corner], libs[corner], netlist, os.path.abspath(args.spef), ports,
-                                       os.path.join(args.out, corner))
+                                       os.path.join(args.out, corner), args.mode)
     for corner, passed in sorted(results.items()):
-        print("check_views: %s %s" % (corner, "pass" if passed else "FAIL"))
+        print("check_views: %s %s %s" % (args.mode, corner, "pass" if passed else "FAIL"))
     return 0 if all(results.values()) else 1
 
 
