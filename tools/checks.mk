@@ -91,6 +91,7 @@ check-scan-bad: $(SCAN_DESIGN) $(CHECKS)/cells/cells.v
 # Timing views against flat timing of the layout with its parasitics, one corner a session
 VIEW_DIR ?= $(BUILD)/views
 VIEW_LIBS ?= ss=$(VIEW_DIR)/tce_ss.lib tt=$(VIEW_DIR)/tce_tt.lib ff=$(VIEW_DIR)/tce_ff.lib
+VIEW_SHIFT_LIBS ?= ss=$(VIEW_DIR)/tce_shift_ss.lib tt=$(VIEW_DIR)/tce_shift_tt.lib ff=$(VIEW_DIR)/tce_shift_ff.lib
 VIEWS_DESIGN ?= $(FINAL_NETLIST)
 VIEWS_SPEF ?= $(BUILD)/eco/final.spef
 VIEW_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -98,11 +99,14 @@ corner_liberty = $(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wil
 	$(VIEW_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
 	$(VIEW_LIB_DIR)/fakeram_256x64.lib $(VIEW_LIB_DIR)/fakeregfile_128x64.lib
 VIEW_CORNER_LIBS = --libs ss="$(call corner_liberty,SS)" --libs tt="$(call corner_liberty,TT)" --libs ff="$(call corner_liberty,FF)"
-VIEW_FILES = $(foreach view,$(VIEW_LIBS),$(lastword $(subst =, ,$(view)))) $(VIEWS_DESIGN) $(VIEWS_SPEF)
+VIEW_FILES = $(foreach view,$(VIEW_LIBS) $(VIEW_SHIFT_LIBS),$(lastword $(subst =, ,$(view)))) $(VIEWS_DESIGN) $(VIEWS_SPEF)
 
+# Functional views, then the shift views with the scan ports
 check-views: $(VIEW_FILES)
-	@python3 scripts/check_views.py --design $(VIEWS_DESIGN) --spef $(VIEWS_SPEF) --out $(CHECKS)/views \
-	    $(addprefix --view ,$(VIEW_LIBS)) $(VIEW_CORNER_LIBS)
+	@status=0; python3 scripts/check_views.py --design $(VIEWS_DESIGN) --spef $(VIEWS_SPEF) --out $(CHECKS)/views \
+	    $(addprefix --view ,$(VIEW_LIBS)) $(VIEW_CORNER_LIBS) || status=1; \
+	python3 scripts/check_views.py --design $(VIEWS_DESIGN) --spef $(VIEWS_SPEF) --out $(CHECKS)/views_shift --mode shift \
+	    $(addprefix --view ,$(VIEW_SHIFT_LIBS)) $(VIEW_CORNER_LIBS) || status=1; exit $$status
 
 # Bad input: the SS view with the setup arc of pix_tvalid 20 ps late and the latency of apb_pclk
 # left out. The check must find both.
