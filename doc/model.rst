@@ -141,11 +141,15 @@ Case            Frames  Blocks  Records  Purpose
 workload        6       1,440   960      throughput: all search, all reuse and
                                          all search with reuse active, ETC2
                                          then ASTC, 240 blocks a frame
-reset_core      11      704     576      aborts, reuse off after them, a core
+reset_core      14      896     704      aborts, reuse off after them, a core
                                          reset between frames after
-                                         programming
-reset_apb       8       512     384      APB resets with and without
-                                         programming
+                                         programming, a core reset in a
+                                         settings copy and frames with no
+                                         apply after it
+reset_apb       14      896     640      APB resets with and without
+                                         programming, in a settings commit
+                                         and with an apply dropped, and
+                                         frames with no apply after them
 codec_switch    7       448     384      codec changes with reuse enabled,
                                          records in T, H and planar mode, an
                                          unordered ASTC record
@@ -164,7 +168,7 @@ ties            4       480     240      candidate and palette position ties,
                                          thresholds equal to an error
 ==============  ======  ======  =======  =====================================
 
-The twelve cases hold 7,070 blocks and about 1.3 MB of vectors.
+The twelve cases hold 7,646 blocks and about 1.2 MB of vectors.
 
 Vector files
 ------------
