@@ -216,7 +216,7 @@ proc mean_arrival {net} {
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
-proc balance {nets} {
+proc balance {nets {followers {}}} {
     global pad_cell pad_delay
     set block [ord::get_db_block]
     set target ""
@@ -226,10 +226,17 @@ proc balance {nets} {
         foreach name $nets {
             dict set means $name [mean_arrival [$block findNet $name]]
         }
-        if {$target eq ""} { set target [tcl::mathfunc::max {*}[dict values $means]] }
+        if {$target eq ""} {
+            set target [tcl::mathfunc::max {*}[dict values [dict filter $means script {name mean} { expr {![dict exists $followers $name]} }]]]
+        }
         set added 0
         dict for {name mean} $means {
-            set count [expr {int(floor(($target - $mean) / $pad_delay + 0.5))}]
+            if {[dict exists $followers $name]} {
+                set lead [dict get $means [dict get $followers $name]]
+                set count [expr {max(0, int(floor(($lead - $mean) / $pad_delay)))}]
+            } else {
+                set count [expr {int(floor(($target - $mean) / $pad_delay + 0.5))}]
+            }
             for {set i 0} {$i < $count} {incr i} {
                 set driver [[$block findNet $name] getFirstOutput]
                 set location [expr {$driver eq "NULL" ? {} : [list -location [centre [$driver getInst]]]}]
@@ -245,7 +252,14 @@ proc balance {nets} {
     }
 }
 
-balance $leaf_nets
+# A net whose registers load straight from those of another is balanced to that one and never
+# later, because each register of it would need a hold buffer otherwise.
+set followers {}
+foreach {follower leader} $clock_followers {
+    set nets [lmap gate [list $follower $leader] { [[[$block findInst $gate] findITerm GCLK] getNet] getName }]
+    dict set followers {*}$nets
+}
+balance $leaf_nets $followers
 balance $apb_leaf_nets
 detailed_placement
 

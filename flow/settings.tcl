@@ -72,6 +72,9 @@ set clock_cluster_diameter 40.0
 # Leaf nets whose registers are early get buffers at the root, one for each pad_delay they lack.
 set pad_cell BUFx4_ASAP7_75t_SL
 set pad_delay 22.0
+# Follower and leader clock gates. The candidate bank loads each of its 1,920 bits straight from a
+# register of the candidate unit, so its clock must not arrive after the unit's.
+set clock_followers {u_search.u_bank_gate.u_cell u_search.u_cand.u_clock_gate.u_cell}
 set hold_margin 10.0
 # Hold slack that the ECO on extracted wires keeps in hand
 set eco_hold_margin 5.0
