@@ -5,18 +5,19 @@ set out_dir $::env(FLOW_STAGE_DIR)
 # A report left by an earlier run of this stage would hide the route stage's markers.
 file delete -force $out_dir/route_drc.rpt
 read_db $::env(FLOW_STAGE_IN)
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 set_opt_config -keep_sizing_vt 1
 set rules $platform/rcx_patterns.rules
 
-# Violations on extracted wires, which reach the timer through their SPEF file
+# Violations on extracted wires, which reach the timer through their SPEF file. The constraints
+# follow the wires, so that the port budgets count from the register that sign-off picks.
 extract_parasitics -ext_model_file $rules
 write_spef $out_dir/routed.spef
 read_spef $out_dir/routed.spef
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }

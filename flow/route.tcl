@@ -2,8 +2,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 set out_dir $::env(FLOW_STAGE_DIR)
 read_db $::env(FLOW_STAGE_IN)
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
@@ -16,7 +14,12 @@ flow_hook before_route
 global_route -congestion_report_file $out_dir/congestion.rpt -verbose
 
 # Repair on the global routes, at both corners
+# The constraints are read once wires are known, because the port budgets count from the register
+# nearest the mean clock arrival, and without wires another register would be picked than the one
+# that sign-off picks.
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
