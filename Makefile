@@ -171,10 +171,14 @@ $(VIEWS)/tce.gds: $(BUILD)/eco/final.def flow/gds.py
 	    || { tail -20 $(VIEWS)/gds.log; exit 1; }
 	tail -1 $(VIEWS)/gds.log
 
-$(VIEWS)/tce.lef: $(BUILD)/eco/final.def flow/abstract.tcl
+# The router's LEF writer takes every library it holds, never one alone, so OpenROAD writes the
+# abstract from the final DEF and redraws its obstructions on a copy of the macro in a library of
+# its own.
+$(VIEWS)/tce.lef: $(BUILD)/eco/final.def flow/abstract.tcl flow/setup.tcl
 	mkdir -p $(@D)
-	FLOW_STAGE_IN=$(BUILD)/eco/final.odb FLOW_VIEW=$@ $(LAYOUT) flow/abstract.tcl > $(VIEWS)/lef.log 2>&1 \
+	FLOW_STAGE_IN=$< FLOW_VIEW=$@ openroad -no_init -threads $(THREADS) -exit flow/abstract.tcl > $(VIEWS)/lef.log 2>&1 \
 	    || { tail -20 $(VIEWS)/lef.log; exit 1; }
+	grep '^abstract:' $(VIEWS)/lef.log
 
 # The views' constraints leave out the boundary drivers, whose delay would count in every arc.
 $(VIEWS)/sdc/inputs.sum: $(SDC_ALL) FORCE
@@ -221,6 +225,22 @@ check-floorplan-bad:
 	@python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def flow/settings.tcl; status=$$?; \
 	if [ $$status -eq 1 ]; then echo "check-floorplan-bad: the check failed, as it must"; \
 	else echo "check-floorplan-bad: the check ended with $$status on a design that breaks the floorplan"; exit 1; fi
+
+# The LEF abstract against the same floorplan: size, pin sides and layers, supply pins, obstructions
+check-lef: $(VIEWS)/tce.lef $(BUILD)/synth/tce.v
+	python3 scripts/check_floorplan.py --lef $< $(BUILD)/synth/tce.v flow/settings.tcl
+
+# A copy of the abstract with six faults, each of which the check must find
+LEF_BAD := $(CHECKS)/lef_bad
+
+check-lef-bad: $(VIEWS)/tce.lef $(BUILD)/synth/tce.v
+	rm -rf $(LEF_BAD) && mkdir -p $(LEF_BAD)
+	python3 tests/cases/lef_bad.py $< $(LEF_BAD)/tce.lef
+	@python3 scripts/check_floorplan.py --lef $(LEF_BAD)/tce.lef $(BUILD)/synth/tce.v flow/settings.tcl > $(LEF_BAD)/check.log; \
+	status=$$?; cat $(LEF_BAD)/check.log; \
+	if [ $$status -eq 1 ] && [ $$(grep -cE '^FAIL abstract (size|ports|pins west|supply pins|obstructions|pin access) ' $(LEF_BAD)/check.log) -eq 6 ]; \
+	then echo "check-lef-bad: the six faults fail, as they must"; \
+	else echo "check-lef-bad: the check ended with $$status on the bad abstract"; exit 1; fi
 
 # Bad pitches for the targets check: the instances abutted, a channel one mesh pitch too narrow, and
 # a pitch half a mesh pitch off the supply mesh. Each must fail on exactly its own rules.

@@ -1,7 +1,11 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF and the flow settings to the floorplan and scan targets.
+"""Hold a placed DEF and the flow settings to the floorplan and scan targets, or the LEF abstract
+to the same floorplan.
 
 Usage: check_floorplan.py PLACED.def flow/settings.tcl
+       check_floorplan.py --lef ABSTRACT.lef SYNTHESIZED.v flow/settings.tcl
+The abstract mode reads the supply pin layer from pdn.tcl beside the settings, and each layer's
+spacing from the kit's technology LEF.
 Exit 0 when every check passes, 1 when one fails, 2 when the inputs can't be read.
 """
 import os
@@ -9,6 +13,10 @@ import re
 import sys
 
 EDGE_TOLERANCE = 0.1
+# Ports of each edge, by the start of their names
+SIDES = (("west", ("pix_", "hist_", "frame_in")), ("east", ("enc_", "frame_out")),
+         ("south", ("apb_", "scan_", "rst_n", "clk")))
+DBU = 1000
 
 
 def fail_to_read(message):
@@ -216,9 +224,7 @@ def main():
     pins = design["pins"]
     sides = {"west": lambda p: abs(p[1] - die_x0) < EDGE_TOLERANCE, "east": lambda p: abs(p[1] - die_x1) < EDGE_TOLERANCE,
              "south": lambda p: abs(p[2] - die_y0) < EDGE_TOLERANCE}
-    wanted = [("west", ("pix_", "hist_", "frame_in")), ("east", ("enc_", "frame_out")),
-              ("south", ("apb_", "scan_", "rst_n", "clk"))]
-    for side, prefixes in wanted:
+    for side, prefixes in SIDES:
         names = [n for n in pins if n.startswith(prefixes)]
         wrong = sorted(n for n in names if not sides[side](pins[n]))
         check("pins " + side, names and not wrong, "%d pins" % len(names) + (", off edge: " + " ".join(wrong[:4]) if wrong else ""))
@@ -293,8 +299,239 @@ def main():
     return 0 if all(results) else 1
 
 
+def read_abstract(path):
+    """Size, pins and obstructions of the macro tce, in database units."""
+    macro = {"size": None, "pins": {}, "obstructions": {}}
+    inside = False
+    pin = None
+    in_obs = False
+    layer = None
+    for line in open(path):
+        words = line.split("#")[0].replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "MACRO":
+            inside = words[1] == "tce"
+            continue
+        if not inside:
+            continue
+        if words[0] == "SIZE":
+            macro["size"] = (round(float(words[1]) * DBU), round(float(words[3]) * DBU))
+        elif words[0] == "PIN":
+            pin = macro["pins"].setdefault(words[1], {"direction": None, "use": "SIGNAL", "shapes": []})
+            layer = None
+        elif words[0] == "OBS":
+            in_obs = True
+            layer = None
+        elif words[0] == "DIRECTION" and pin is not None:
+            pin["direction"] = words[1]
+        elif words[0] == "USE" and pin is not None:
+            pin["use"] = words[1]
+        elif words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] == "RECT":
+            numbers = [round(float(w) * DBU) for w in words[1:] if w != "MASK"][-4:]
+            if layer is None or len(numbers) != 4:
+                fail_to_read("unread rectangle in %s: %s" % (path, line.strip()))
+            rect = (min(numbers[0], numbers[2]), min(numbers[1], numbers[3]), max(numbers[0], numbers[2]), max(numbers[1], numbers[3]))
+            if in_obs:
+                macro["obstructions"].setdefault(layer, []).append(rect)
+            elif pin is not None:
+                pin["shapes"].append((layer,) + rect)
+        elif words[0] in ("POLYGON", "VIA"):
+            fail_to_read("%s in %s, which this check does not read" % (words[0], path))
+        elif words[0] == "END" and len(words) > 1 and pin is not None and words[1] in macro["pins"] \
+                and macro["pins"][words[1]] is pin:
+            pin = None
+        elif words[0] == "END" and len(words) == 1 and in_obs:
+            in_obs = False
+        elif words[0] == "END" and words[1:] == ["tce"]:
+            inside = False
+    if macro["size"] is None or not macro["pins"]:
+        fail_to_read("no macro tce with a size and pins in " + path)
+    return macro
+
+
+def read_ports(netlist):
+    """Direction of every port bit of the netlist's module tce."""
+    text = open(netlist).read()
+    module = re.search(r"\bmodule\s+tce\s*\(.*?\);(.*?)\bendmodule", text, flags=re.S)
+    if not module:
+        fail_to_read("no module tce in " + netlist)
+    ports = {}
+    for direction, high, low, name in re.findall(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;",
+                                                 module.group(1), flags=re.M):
+        if high:
+            for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                ports["%s[%d]" % (name, bit)] = direction.upper()
+        else:
+            ports[name] = direction.upper()
+    if not ports:
+        fail_to_read("no ports read from " + netlist)
+    return ports
+
+
+def read_spacings(path):
+    """The widest spacing of each routing layer: the largest that a SPACING rule or a spacing
+    table of the layer asks for, in database units."""
+    text = re.sub(r'"[^"]*"', " ", open(path).read())
+    spacings = {}
+    name = None
+    routing = set()
+    table = False
+    for line in text.split("\n"):
+        words = line.split("#")[0].replace(";", " ; ").split()
+        if not words:
+            continue
+        if words[0] == "LAYER" and not line[:1].isspace():
+            name = words[1]
+            spacings[name] = 0
+        elif name is None:
+            continue
+        elif words[0] == "END" and words[1:2] == [name]:
+            name = None
+        elif words[:2] == ["TYPE", "ROUTING"]:
+            routing.add(name)
+        elif words[0] == "SPACING":
+            spacings[name] = max(spacings[name], round(float(words[1]) * DBU))
+        elif words[0] == "SPACINGTABLE":
+            table = True
+        elif table and words[0] == "WIDTH":
+            spacings[name] = max([spacings[name]] + [round(float(w) * DBU) for w in words[2:] if w != ";"])
+        if table and ";" in words:
+            table = False
+    spacings = {layer: spacing for layer, spacing in spacings.items() if layer in routing}
+    if not spacings or any(spacing <= 0 for spacing in spacings.values()):
+        fail_to_read("no routing layers with a spacing in " + path)
+    return spacings
+
+
+def uncovered(die, rects):
+    """Width and one point of the die that no rectangle covers, by bands of x."""
+    x0, y0, x1, y1 = die
+    edges = sorted({x0, x1} | {min(max(r[0], x0), x1) for r in rects} | {min(max(r[2], x0), x1) for r in rects})
+    for left, right in zip(edges, edges[1:]):
+        if right <= left:
+            continue
+        spans = sorted((r[1], r[3]) for r in rects if r[0] <= left and r[2] >= right)
+        y = y0
+        for bottom, top in spans:
+            if bottom > y:
+                break
+            y = max(y, top)
+        if y < y1:
+            return (left, y)
+    return None
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def main_lef(lef, netlist, settings_path):
+    settings = read_settings(settings_path)
+    pdn = open(os.path.join(os.path.dirname(settings_path), "pdn.tcl")).read()
+    supply_layer = re.search(r"define_pdn_grid\b[^\n]*-pins\s+(\S+)", pdn)
+    if not supply_layer:
+        fail_to_read("no supply pin layer (-pins) in pdn.tcl beside " + settings_path)
+    supply_layer = supply_layer.group(1)
+    if "FLOW_HOME" not in os.environ:
+        fail_to_read("FLOW_HOME is not set, so the kit's LEF can't be found")
+    spacings = read_spacings(os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef", "asap7_tech_1x_201209.lef"))
+    macro = read_abstract(lef)
+    ports = read_ports(netlist)
+    width, height = (round(float(value) * DBU) for value in settings["die_size"])
+    die = (0, 0, width, height)
+    pins = macro["pins"]
+    results = []
+
+    def check(name, passed, figure):
+        passed = bool(passed)
+        results.append(passed)
+        print("%-4s %-28s %s" % ("PASS" if passed else "FAIL", name, figure))
+
+    def um(value):
+        return value / DBU
+
+    # Size and ports
+    check("abstract size", macro["size"] == (width, height), "%.3f x %.3f um, die %.3f x %.3f um" % (
+        um(macro["size"][0]), um(macro["size"][1]), um(width), um(height)))
+    signal = {name: pin for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    missing = sorted(set(ports) - set(signal))
+    extra = sorted(set(signal) - set(ports))
+    turned = sorted(name for name in set(ports) & set(signal) if signal[name]["direction"] != ports[name])
+    check("abstract ports", not missing and not extra and not turned, "%d of %d RTL ports" % (
+        len(set(ports) & set(signal)), len(ports)) + "".join(
+        ", %s: %s" % (label, " ".join(names[:4])) for label, names in (("missing", missing), ("not in the RTL", extra),
+                                                                        ("other direction", turned)) if names))
+
+    # Sides and layers
+    layer_of = {"west": settings["pin_layer_west_east"][0], "east": settings["pin_layer_west_east"][0],
+                "south": settings["pin_layer_south"][0]}
+    on_edge = {"west": lambda s: s[1] == 0, "east": lambda s: s[3] == width, "south": lambda s: s[2] == 0}
+    placed = set()
+    for side, prefixes in SIDES:
+        names = [n for n in sorted(signal) if n.startswith(prefixes)]
+        placed.update(names)
+        wrong = [n for n in names if not signal[n]["shapes"]
+                 or any(shape[0] != layer_of[side] or not on_edge[side](shape) for shape in signal[n]["shapes"])]
+        check("abstract pins " + side, names and not wrong, "%d pins on %s" % (len(names), layer_of[side])
+              + (", off the edge or layer: " + " ".join(wrong[:4]) if wrong else ""))
+    unplanned = sorted(set(signal) - placed)
+    check("abstract pins planned", not unplanned, "every signal pin has a side" if not unplanned
+          else "no side for " + " ".join(unplanned[:4]))
+
+    # Supply pins
+    supplies = {"VDD": "POWER", "VSS": "GROUND"}
+    wrong = []
+    for name, use in supplies.items():
+        pin = pins.get(name)
+        if pin is None or pin["use"] != use or not pin["shapes"]:
+            wrong.append(name + " missing")
+        else:
+            wrong += ["%s on %s" % (name, layer) for layer in sorted({s[0] for s in pin["shapes"]} - {supply_layer})]
+    wrong += ["%s is %s" % (name, pin["use"]) for name, pin in sorted(pins.items())
+              if pin["use"] in ("POWER", "GROUND") and name not in supplies]
+    check("abstract supply pins", not wrong, "VDD and VSS on %s, %d shapes" % (
+        supply_layer, sum(len(pins[n]["shapes"]) for n in supplies if n in pins)) if not wrong else ", ".join(wrong))
+
+    # Obstructions: every signal layer closed over the die but for the access to its pins, which
+    # is each pin shape with the layer's widest spacing around it
+    top = int(settings["signal_layers"][0].split("-")[1][1:])
+    access = {}
+    for name, pin in pins.items():
+        for layer, x0, y0, x1, y1 in pin["shapes"]:
+            margin = spacings.get(layer)
+            if margin is None:
+                fail_to_read("pin %s on %s, which is no routing layer" % (name, layer))
+            access.setdefault(layer, []).append((name, (max(0, x0 - margin), max(0, y0 - margin),
+                                                        min(width, x1 + margin), min(height, y1 + margin))))
+    open_layers = []
+    for number in range(1, top + 1):
+        layer = "M%d" % number
+        hole = uncovered(die, macro["obstructions"].get(layer, []) + [rect for _, rect in access.get(layer, [])])
+        if hole:
+            open_layers.append("%s at %.3f, %.3f um" % (layer, um(hole[0]), um(hole[1])))
+    check("abstract obstructions", not open_layers, "M1 to M%d closed over the die but for pin access" % top
+          if not open_layers else "open: " + ", ".join(open_layers))
+    blocked = []
+    for layer, items in sorted(access.items()):
+        rects = macro["obstructions"].get(layer, [])
+        blocked += ["%s on %s" % (name, layer) for name, area in items if any(overlaps(area, rect) for rect in rects)]
+    check("abstract pin access", not blocked, "%d pin shapes clear of obstructions by their layer's spacing" % sum(
+        len(items) for items in access.values()) if not blocked
+          else "%d pin shapes under an obstruction, such as %s" % (len(blocked), blocked[0]))
+
+    print("check_floorplan: %d of %d abstract checks pass" % (sum(results), len(results)))
+    return 0 if all(results) else 1
+
+
 if __name__ == "__main__":
     try:
+        if sys.argv[1:2] == ["--lef"]:
+            if len(sys.argv) != 5:
+                fail_to_read("usage: check_floorplan.py --lef ABSTRACT.lef SYNTHESIZED.v SETTINGS.tcl")
+            sys.exit(main_lef(*sys.argv[2:]))
         sys.exit(main())
     except (OSError, ValueError, KeyError, IndexError) as error:
         fail_to_read("%s: %s" % (type(error).__name__, error))
