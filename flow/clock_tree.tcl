@@ -330,9 +330,11 @@ source [file join [file dirname [info script]] clock_report.tcl]
 write_clock_arrivals $out_dir/clock_arrivals_before_repair.tsv slow
 
 # Timing repair at both corners
+set hold_repair_options {}
+flow_hook hold_repair_options
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 source [file join [file dirname [info script]] ports.tcl]
 buffer_bare_ports $port_buffer_cell
 detailed_placement

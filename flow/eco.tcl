@@ -26,6 +26,8 @@ puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d limits broken" $setup
 
 # Repair of what extraction shows, in place: where the router's own repair is hooked in it takes
 # this step, else the cells change on estimated wires and only the nets they touch are routed again.
+set hold_repair_options {}
+flow_hook hold_repair_options
 if {$setup_before < 0 || $hold_before < $eco_hold_margin || $limit_count} {
     remove_fillers
     if {![flow_hook eco_repair]} {
@@ -33,7 +35,7 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin || $limit_count} {
         estimate_parasitics -global_routing
         repair_design
         repair_timing -setup
-        repair_timing -hold -hold_margin $eco_hold_margin
+        repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
         detailed_placement
         global_route -end_incremental
         detailed_route -output_drc $out_dir/route_drc.rpt -or_seed 0 -verbose 1

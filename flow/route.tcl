@@ -20,9 +20,11 @@ global_route -congestion_report_file $out_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+set hold_repair_options {}
+flow_hook hold_repair_options
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 source [file join [file dirname [info script]] ports.tcl]
 buffer_bare_ports $port_buffer_cell
 detailed_placement

@@ -75,9 +75,16 @@ set pad_delay 22.0
 # Follower and leader clock gates. The candidate bank loads each of its 1,920 bits straight from a
 # register of the candidate unit, so its clock must not arrive after the unit's.
 set clock_followers {u_search.u_bank_gate.u_cell u_search.u_cand.u_clock_gate.u_cell}
-set hold_margin 10.0
-# Hold slack that the ECO on extracted wires keeps in hand
-set eco_hold_margin 5.0
+
+# Hold repair
+# Slack that the repairs of the clock tree, route and ECO stages keep beyond the 8 ps of hold
+# uncertainty. On the same endpoints at FF, the flow's extracted timing read hold at most 4.8 ps
+# better than sign-off did (run 009's layout, 4.4 ps on run 010's), and SS and the shift mode stay
+# within that. The ECO, the last repair, keeps 6 ps, which leaves 1.2 ps for the next layout. The
+# estimates before routing agree with sign-off within 0.5 ps at the median but stray further at a
+# few ends, up to 21 ps at RAM pins, and the next repair sees better wires, so they keep the same.
+set hold_margin 6.0
+set eco_hold_margin 6.0
 
 # Integration
 # Origin to origin of neighbouring instances in the parent, a whole number of mesh pitches
