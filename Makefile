@@ -161,7 +161,7 @@ view_corner = $(if $(filter ss,$(1)),slow,$(if $(filter ff,$(1)),fast,typical))
 
 views: $(VIEWS)/tce.gds $(VIEWS)/tce.lef $(VIEWS)/tce_ss.lib $(VIEWS)/tce_tt.lib $(VIEWS)/tce_ff.lib \
 	$(VIEWS)/tce_shift_ss.lib $(VIEWS)/tce_shift_tt.lib $(VIEWS)/tce_shift_ff.lib \
-	$(VIEWS)/tce.v $(VIEWS)/tce.spef $(VIEWS)/tce.sdc
+	$(VIEWS)/tce.v $(VIEWS)/tce.spef $(HANDOFF_SDC)
 
 # The RAMs have no layout in the kit and stay empty cells of their name.
 $(VIEWS)/tce.gds: $(BUILD)/eco/final.def flow/gds.py
@@ -198,9 +198,64 @@ $(VIEWS)/tce_shift_%.lib: $(BUILD)/eco/final.def $(VIEWS)/sdc/tce_func.sdc flow/
 	    FLOW_CORNERS=$(call view_corner,$*) FLOW_VIEW=$@ $(LAYOUT) flow/timing_model.tcl > $(VIEWS)/lib_shift_$*.log 2>&1 \
 	    || { tail -20 $(VIEWS)/lib_shift_$*.log; exit 1; }
 
-$(VIEWS)/tce.v $(VIEWS)/tce.spef $(VIEWS)/tce.sdc: $(VIEWS)/tce.%: $(BUILD)/eco/final.def
+$(VIEWS)/tce.v $(VIEWS)/tce.spef: $(VIEWS)/tce.%: $(BUILD)/eco/final.def
 	mkdir -p $(@D)
 	cp $(BUILD)/eco/final.$* $@
+
+# Hand-off SDC of each mode and corner: the flow's constraints with every port budget as a number
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(VIEWS)/tce_$(mode)_$(corner).sdc))
+kit_corner = $(if $(filter ss,$(1)),SS,$(if $(filter ff,$(1)),FF,TT))
+
+# $(1) mode; the corner is the stem, and the Liberty view of the mode and corner the third prerequisite
+define handoff_sdc
+	python3 flow/handoff_sdc.py --mode $(1) --corner $* --sdc constraints/tce_$(1).sdc \
+	    --libs "$(call liberty_at,$(call kit_corner,$*))" --netlist $(VIEWS)/tce.v --spef $(VIEWS)/tce.spef \
+	    --view $(word 3,$^) --out $@ --work $(VIEWS)/handoff/$(1)_$*
+endef
+
+$(VIEWS)/tce_func_%.sdc: $(VIEWS)/tce.v $(VIEWS)/tce.spef $(VIEWS)/tce_%.lib $(SDC_ALL) flow/handoff_sdc.py
+	$(call handoff_sdc,func)
+
+$(VIEWS)/tce_shift_%.sdc: $(VIEWS)/tce.v $(VIEWS)/tce.spef $(VIEWS)/tce_shift_%.lib $(SDC_ALL) flow/handoff_sdc.py
+	$(call handoff_sdc,shift)
+
+# The hand-off SDC in a fresh timer session with the views alone: kit cells, netlist and SPEF.
+# Each port's slack must equal the one under the flow's own constraints.
+.PHONY: check-handoff-sdc check-handoff-sdc-bad check-lef check-lef-bad
+HANDOFF_CLOCKS_func := --clock clk=673.4 --clock apb_pclk=5000.0
+HANDOFF_CLOCKS_shift := --clock clk=5000.0 --clock apb_pclk=5000.0
+
+# $(1) SDC, $(2) mode, $(3) corner, $(4) output folder
+define handoff_load
+python3 scripts/check_handoff_sdc.py --sdc $(1) --libs "$(call liberty_at,$(call kit_corner,$(3)))" \
+    --netlist $(VIEWS)/tce.v --spef $(VIEWS)/tce.spef $(HANDOFF_CLOCKS_$(2)) \
+    --block-slacks $(VIEWS)/handoff/$(2)_$(3)/block_slacks.tsv --pending signoff/pending \
+    --key check-handoff-sdc:$(2)_$(3) --out $(4)
+endef
+
+check-handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),check-handoff-sdc-$(mode)_$(corner)))
+
+# One mode and corner, such as check-handoff-sdc-func_ss
+check-handoff-sdc-%: $(VIEWS)/tce_%.sdc
+	@$(call handoff_load,$<,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(CHECKS)/handoff_sdc/$*)
+
+# Bad inputs: the functional SS file without the create_clock of apb_pclk, and without the input
+# budget of pix_tvalid. The check must fail on each, for that reason.
+HANDOFF_BAD := $(CHECKS)/handoff_sdc_bad
+
+check-handoff-sdc-bad: $(VIEWS)/tce_func_ss.sdc
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	python3 tests/cases/handoff_sdc_bad.py $< $(HANDOFF_BAD)
+	@for case in no_clock no_budget; do \
+	    { $(call handoff_load,$(HANDOFF_BAD)/$$case.sdc,func,ss,$(HANDOFF_BAD)/$$case); echo $$? > $(HANDOFF_BAD)/$$case.status; } \
+	        > $(HANDOFF_BAD)/$$case.log 2>&1 & \
+	done; wait; cat $(HANDOFF_BAD)/no_clock.log $(HANDOFF_BAD)/no_budget.log; \
+	if [ "$$(cat $(HANDOFF_BAD)/no_clock.status)" = 1 ] && grep -q '^FAIL clocks .*apb_pclk missing' $(HANDOFF_BAD)/no_clock.log \
+	    && [ "$$(cat $(HANDOFF_BAD)/no_budget.status)" = 1 ] && grep -q '^FAIL port budgets .*pix_tvalid' $(HANDOFF_BAD)/no_budget.log; \
+	then echo "check-handoff-sdc-bad: the missing clock and the missing budget fail, as they must"; \
+	else echo "check-handoff-sdc-bad: the check did not fail on both bad inputs for their faults"; exit 1; fi
 
 flow: eco picture routed-picture check-floorplan check-clock
 
