@@ -346,8 +346,12 @@ early: $(BUILD)/place/placed.def
 ci: ci-flow
 	signoff run signoff/tce.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 
+# The hand-off SDC is loaded in the functional mode at SS and FF. The shift mode fails its endpoints
+# check, since the timer lets no rising clock edge through a clock gate whose SE is held high, and
+# is left to make check-handoff-sdc until the shift constraints are mended.
 ci-flow: eco check-reports check-reports-bad equiv-routed early check-floorplan check-floorplan-bad \
-	check-clock check-clock-bad check-reset check-reset-bad check-scan check-scan-bad model-check
+	check-clock check-clock-bad check-reset check-reset-bad check-scan check-scan-bad model-check \
+	check-lef check-lef-bad check-handoff-sdc-func_ss check-handoff-sdc-func_ff check-handoff-sdc-bad
 
 # The C model's own checks, and the faults they must catch
 model-check:
