@@ -252,3 +252,22 @@ File                 Content                                             Make ta
 ``scan_chains.txt``  scan chain listing: chain, position, clock, flop,   ``$(BUILD)/stitch/scan_chains.txt``
                      inversion                                           (``make stitch``)
 ===================  ==================================================  ===================================
+
+The hand-off SDC comes as one file for each mode and corner, from
+``tce_func_ss.sdc`` to ``tce_shift_ff.sdc``, which ``flow/handoff_sdc.py``
+writes from the flow's constraints and the views. Every budget in them is a
+plain number against the clock at its pin: the budget of the table above
+plus the clock's arrival at the register nearest the mean, late for ``-max``
+and early for ``-min`` under the 5% derates. The 270 ps input budget of
+``pix_tvalid`` thus reads 579.5 ps at SS. On run 009 that arrival moves by
+94 ps between FF and SS, a third of the 270 ps budgets, and an SDC holds one
+value for each delay, hence a file for each corner. Each file's header gives
+the arrivals it holds beside the latency of the corner's Liberty view. A file is
+read with the kit's cells of its corner, ``tce.v`` and ``tce.spef``. It does
+not apply to the macro read as its Liberty cell, whose arcs already hold the
+budgets and whose inside its exceptions name. ``make check-handoff-sdc``
+loads each file so in a fresh timer session. On the views of run 009 every
+port of the functional files had the same slack as under the flow's own
+constraints at all three corners. The shift files match as well, but 24,526
+endpoints stay unconstrained in them with ``scan_en`` held high, the scan
+inputs of the gated registers among them, and that check stays open.
