@@ -78,11 +78,11 @@ set clock_followers {u_search.u_bank_gate.u_cell u_search.u_cand.u_clock_gate.u_
 
 # Hold repair
 # Slack that the repairs of the clock tree, route and ECO stages keep beyond the 8 ps of hold
-# uncertainty. On the same endpoints at FF, the flow's extracted timing read hold at most 4.8 ps
-# better than sign-off did (run 009's layout, 4.4 ps on run 010's), and SS and the shift mode stay
-# within that. The ECO, the last repair, keeps 6 ps, which leaves 1.2 ps for the next layout. The
-# estimates before routing agree with sign-off within 0.5 ps at the median but stray further at a
-# few ends, up to 21 ps at RAM pins, and the next repair sees better wires, so they keep the same.
+# uncertainty. On the same endpoints, the flow's extracted timing read hold at most 4.8 ps better
+# than sign-off did, at FF and SS and in both modes, on the layouts of runs 009 and 010. The ECO,
+# the last repair, keeps 6 ps, which leaves 1.2 ps for the next layout. The estimates before
+# routing agree with sign-off within 0.7 ps at the median but stray by up to 26 ps at single ends
+# (a RAM pin on placement wires), and the next repair sees better wires, so they keep the same.
 set hold_margin 6.0
 set eco_hold_margin 6.0
 
