@@ -161,7 +161,7 @@ view_corner = $(if $(filter ss,$(1)),slow,$(if $(filter ff,$(1)),fast,typical))
 
 views: $(VIEWS)/tce.gds $(VIEWS)/tce.lef $(VIEWS)/tce_ss.lib $(VIEWS)/tce_tt.lib $(VIEWS)/tce_ff.lib \
 	$(VIEWS)/tce_shift_ss.lib $(VIEWS)/tce_shift_tt.lib $(VIEWS)/tce_shift_ff.lib \
-	$(VIEWS)/tce.v $(VIEWS)/tce.spef $(HANDOFF_SDC)
+	$(VIEWS)/tce.v $(VIEWS)/tce.spef
 
 # The RAMs have no layout in the kit and stay empty cells of their name.
 $(VIEWS)/tce.gds: $(BUILD)/eco/final.def flow/gds.py
@@ -207,6 +207,8 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(VIEWS)/tce_$(mode)_$(corner).sdc))
 kit_corner = $(if $(filter ss,$(1)),SS,$(if $(filter ff,$(1)),FF,TT))
+
+views: $(HANDOFF_SDC)
 
 # $(1) mode; the corner is the stem, and the Liberty view of the mode and corner the third prerequisite
 define handoff_sdc
