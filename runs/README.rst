@@ -154,6 +154,17 @@ markers in the flow's rows and the kit's deck in sign-off's rows.
      - 0
      - 10,962 um2 of cells, 74.8% of the core
      - 77,967 placed
+   * - `010 <010_hold_buffers.rst>`_, sign-off slack, clocks, power and placement
+     - be53e21 (frozen)
+     - 558933a
+     - sign-off: PARTIAL, the four items pass
+     - +11.9
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0 router
+     - 10,459 um2 of cells, 72.4% of the core
+     - 70,638 placed, 2,477 hold buffers
 
 The picture of run 001 is ``placed.png``, made by ``make picture``: RAM rows on the north edge with
 their pin channels, the west and east pin bands and the south pins. ``routed.png`` is the routed
