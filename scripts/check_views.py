@@ -42,14 +42,21 @@ foreach port [concat [all_inputs] [all_outputs]] {
 
 # The resets have no hold check against either clock, as in the constraints of both modes.
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]
+%(resets)s
 """
-MODES = {"func": {"clk_period": "673.4", "test": "0"}, "shift": {"clk_period": "5000.0", "test": "1"}}
+MODES = {"func": {"clk_period": "673.4", "test": "0", "resets": ""},
+         "shift": {"clk_period": "5000.0", "test": "1",
+                   "resets": "# Shift mode: the resets' paths are left out, as their bypass is no clocked interface.\n"
+                             "set_false_path -from [get_ports {rst_n apb_presetn}]"}}
 # In shift mode the resets are left out. scan_mode takes them past their synchronizers to every
 # register that they clear, under a bound of 2 ns that the tester meets between shifts, so their
 # arcs there are no clocked interface. They are compared in functional mode. On the layout of run
 # 009 the shift view's apb_presetn setup arc at SS was 10.2 ps more optimistic than flat timing,
 # because the flat timer carries the worse of two slews through a NAND2 that has the reset on both
-# inputs.
+# inputs. The same bypass takes apb_presetn through to apb_pready, so the reset arcs are cut in
+# both sessions, not only left out of the list of inputs: otherwise the reset reaches the comparison
+# as the worst path from apb_pclk to apb_pready. On the layout of run 012 (commit ca8be4f) that path
+# read 302.0 ps flat against 290.7 ps in the SS view (+11.3 ps), for the same NAND2.
 
 # scan_en in each session. In flat shift timing the hold goes on the scan flops' SE pins, not on the
 # port, because a clock gate whose SE is held at 1 passes no clock edge in OpenSTA, which would leave
