@@ -48,7 +48,7 @@ foreach clock [all_clocks] {
     puts $out [join [list [get_name $clock] [get_full_name $port] [get_property $port slew_max_rise] $late $early] "\\t"]
 }
 close $out
-
+%(scan_en)s
 # Paths to an output that a set_max_delay -ignore_clock_latency bounds: the timer leaves the
 # reference register out of their output delay, so each gets a bound of its own in the hand-off.
 set out [open %(bounded)s w]
@@ -90,6 +90,20 @@ HEADER = """\
 # each delay, so each corner has a file of its own. Read it with the kit's cells at {corner_upper},
 # the netlist and the SPEF, and keep the clocks propagated, as set below.
 """
+
+# Shift mode: the flow's constraints hold scan_en at 1 on its port. In a parent's timer (OpenSTA) a
+# clock gate whose SE is held at 1 passes no clock edge, which leaves every register behind the 17
+# gates untimed: 24,526 endpoints on the layout of run 012. The hand-off therefore holds the scan
+# flops' SE pins at 1 and leaves scan_en free at the gates, where it is timed against its 2 ns
+# budget. The scan flops load SI as before, and the gates' output is the shift clock. The block's
+# own port slacks are taken under the same constraints.
+SCAN_EN_PORT = "set_case_analysis 1 [get_ports {scan_en}]"
+SCAN_EN_FLOPS = 'set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]'
+SCAN_EN_SESSION = """
+# The scan flops' SE pins, not the port, hold scan_en at 1 (see SCAN_EN_FLOPS in handoff_sdc.py).
+unset_case_analysis [get_ports scan_en]
+%s
+""" % SCAN_EN_FLOPS
 
 BUDGET_COMMANDS = ("set_input_delay", "set_output_delay")
 GROUPED_COMMANDS = BUDGET_COMMANDS + ("set_load", "set_driving_cell")
@@ -241,7 +255,7 @@ def main():
     names = {"libs": " ".join(os.path.abspath(lib) for lib in libs), "netlist": os.path.abspath(args.netlist),
              "spef": os.path.abspath(args.spef), "sdc": os.path.abspath(args.sdc), "raw": work("flow.sdc"),
              "arrivals": work("arrivals.tsv"), "clocks": work("clocks.tsv"), "slacks": work("block_slacks.tsv"),
-             "bounded": work("bounded.tsv")}
+             "bounded": work("bounded.tsv"), "scan_en": SCAN_EN_SESSION if args.mode == "shift" else ""}
     for name in ("raw", "arrivals", "clocks", "slacks", "bounded"):
         if os.path.exists(names[name]):
             os.remove(names[name])
@@ -271,6 +285,12 @@ def main():
         clock, port, slew, late, early = line.rstrip("\n").split("\t")
         clocks[clock] = (port, float(slew), (float(late) + float(early)) / 2)
     commands = statements(names["raw"])
+    if args.mode == "shift":
+        held = [index for index, text in enumerate(commands) if text.strip() == SCAN_EN_PORT]
+        if len(held) != 1:
+            cannot_run("the shift constraints hold scan_en at its port %d times, not once" % len(held))
+        commands[held[0]] = "# scan_en: held at 1 on the scan flops' SE pins and free at the clock gates,\n" \
+                            "# whose SE held at 1 would pass no clock edge in OpenSTA\n" + SCAN_EN_FLOPS
     body = rewrite(commands, arrivals)
     output_delays = {}
     for text in body:
