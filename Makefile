@@ -348,12 +348,11 @@ early: $(BUILD)/place/placed.def
 ci: ci-flow
 	signoff run signoff/tce.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 
-# The hand-off SDC is loaded in the functional mode at SS and FF. The shift mode fails its endpoints
-# check, since the timer lets no rising clock edge through a clock gate whose SE is held high, and
-# is left to make check-handoff-sdc until the shift constraints are mended.
+# The hand-off SDC is loaded in the functional mode at SS and FF and in the shift mode at SS.
 ci-flow: eco check-reports check-reports-bad equiv-routed early check-floorplan check-floorplan-bad \
 	check-clock check-clock-bad check-reset check-reset-bad check-scan check-scan-bad model-check \
-	check-lef check-lef-bad check-handoff-sdc-func_ss check-handoff-sdc-func_ff check-handoff-sdc-bad
+	check-lef check-lef-bad check-pitch-bad check-handoff-sdc-func_ss check-handoff-sdc-func_ff \
+	check-handoff-sdc-shift_ss check-handoff-sdc-bad
 
 # The C model's own checks, and the faults they must catch
 model-check:
@@ -364,7 +363,8 @@ model-check:
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
-OWN_CHECKS ?= check-floorplan check-clock check-reset check-reset-final check-scan check-views check-targets
+OWN_CHECKS ?= check-floorplan check-clock check-reset check-reset-final check-scan check-views check-targets \
+	check-lef check-handoff-sdc
 
 signoff: flow views
 	status=0; signoff run signoff/tce.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
