@@ -165,6 +165,28 @@ markers in the flow's rows and the kit's deck in sign-off's rows.
      - 0 router
      - 10,459 um2 of cells, 72.4% of the core
      - 70,638 placed, 2,477 hold buffers
+   * - `011 <011_timing_views.rst>`_, views check on the layout of run 009
+     - be53e21 (frozen)
+     - 558933a
+     - own check: views pass at SS, TT and FF in both modes
+     - (run 009)
+     - 0
+     - (run 009)
+     - 0
+     - (run 009)
+     - (run 009)
+     - (run 009)
+   * - `012 <012_closing_attempt.rst>`_, make signoff from an empty build
+     - be53e21 (frozen)
+     - ca8be4f
+     - sign-off: FAIL on record alone; shift views and shift hand-off SDC failed, fixed after
+     - +11.9
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0 router
+     - 10,459 um2 of cells
+     - 70,638 placed
 
 The picture of run 001 is ``placed.png``, made by ``make picture``: RAM rows on the north edge with
 their pin channels, the west and east pin bands and the south pins. ``routed.png`` is the routed

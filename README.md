@@ -7,29 +7,32 @@ tried with last frame's endpoints, refitted to the new pixels, and leaves at onc
 at or below the frame's threshold. The others go through a 128-entry search queue to eight pixel
 evaluator lanes, which score eight candidate endpoint sets. The macro is one flat ASAP7 level,
 `tce`, clocked at 1.485 GHz, with four history RAMs and seven queue RAMs, and four instances sit
-side by side in the SoC, one per 4K120 stream.
+in a row at a pitch of 237.6 um in the SoC, one per 4K120 stream.
 
 ![Routed layout of runs 008 and 009](runs/routed.png)
 
-**Status: not signed off.** On the routed layout of run 009, `make signoff` gives SIGNOFF PASS
-from the sign-off command, and every project check passes but one: the hold arcs of two APB
-address pins in the Liberty views differ from flat extracted timing by more than 10 ps (see Open
-items).
+**Status: not signed off.** On commit ca8be4f, a clean `make signoff` (run 012) gave every check of
+the sign-off command a pass but `record`, which compared against the figures of an earlier run
+because that run did not rewrite them. Two project checks failed there and are fixed since (commits
+2401bb2 and 126677f): the shift views check at SS and the shift hand-off SDC. The closing run with
+`--record` and `signoff run --release` on the current commit have not been recorded yet, so no
+release is made. The picture is still that of runs 008 and 009.
 
 ## Targets and results
 
-Figures from run 009 (RTL be53e21, frozen; flow fb6f8a5), at SS 0.63 V 100 C unless named. The
+Figures from run 009 (RTL be53e21, frozen; flow fb6f8a5), at SS 0.63 V 100 C unless named; where a
+cell says run 010 or 012, from that run (runs/README.rst). The
 RAMs have typical-only views, so figures on paths through them, power and IR drop are estimates.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS, func | 673.4 ps, slack >= 0 | +8.9 ps, TNS 0 | sign-off `slack` |
-| Hold at FF | slack >= 0 | +6.3 ps | sign-off `slack` |
+| Core clock, setup at SS, func | 673.4 ps, slack >= 0 | +11.9 ps (run 012; +8.9 ps run 009), TNS 0 | sign-off `slack` |
+| Hold at FF | slack >= 0 | +3.3 ps (run 012; +6.3 ps run 009) | sign-off `slack` |
 | Scan shift at 200 MHz, both clocks | slack >= 0 | setup +468 ps | sign-off `slack` |
 | Uncertainty, port budgets, driver, load, 5% OCV | as specified | met | sign-off `sdc`, `constrained` |
-| Clock insertion delay | <= 380 ps | 293 ps (sign-off), 315 ps (flow) | sign-off `clocks`, `make check-clock` |
-| Clock skew | <= 60 ps | 25.5 ps | sign-off `clocks`, `make check-clock` |
-| Port registers from the mean arrival | <= 33.7 ps | 11.2 ps | sign-off `clocks` |
+| Clock insertion delay | <= 380 ps | 288 ps (run 010; 293 ps run 009) | sign-off `clocks`, `make check-clock` |
+| Clock skew | <= 60 ps | 33.3 ps (run 010; 25.5 ps run 009) | sign-off `clocks`, `make check-clock` |
+| Port registers from the mean arrival | <= 33.7 ps | 15.1 ps (run 010; 11.2 ps run 009) | sign-off `clocks` |
 | Static IR drop per rail | <= 2% | 1.21% | sign-off `ir` |
 | SLVT share | <= 32% | 9.2% | `make check-floorplan`, `make check-targets` |
 | Reuse latency | <= 22 cycles | 19 | testbench workload, sign-off `goals` |
@@ -39,25 +42,27 @@ RAMs have typical-only views, so figures on paths through them, power and IR dro
 | West and east pins | mirrored offsets | 231 of 231 pairs | `make check-floorplan`, `make check-targets` |
 | Clock pin | within 2 um of the SW corner | 1.02 um | `make check-floorplan` |
 | Layers | signals M1 to M7, power M8 and M9 | met | sign-off `routing`, `make check-floorplan` |
-| Size | about 80,000 placed instances | 77,967 placed cells, 62,944 synthesized | sign-off `placement`, `size` |
+| Size | about 80,000 placed instances | 70,638 placed cells (run 010; 77,967 run 009), 62,944 synthesized | sign-off `placement`, `size` |
 | Routing, DRC, LVS | clean | 0 router markers, DRC 0, LVS pass | sign-off `routing`, `drc`, `lvs` |
-| Timing views against flat timing | within 10 ps | latency and outputs within 1 ps; hold of `apb_paddr[5]` 17.4 ps off at SS (open) | `make check-views` |
+| Timing views against flat timing | within 10 ps | every arc within 3.3 ps at SS, TT and FF in both modes (runs 011 and 012) | `make check-views` |
 | Function | bit-exact with the C model | 12 of 12 runs on RTL and netlists | sign-off `bench`, `gatesim`, `equiv`, `rtl` |
 | Coverage and mutants | 90%; 26 of 30 and 14 of 20 | lines 100%, branches 99.4%; 30 of 30, 19 of 20 | sign-off `coverage`, `mutants` |
 
-Power on the workload at TT is 65.9 mW, of which 30.7 mW is the RAMs' stated power.
+Power on the workload at TT is 65.6 mW in run 012 (65.9 mW in run 009, of which 30.7 mW is the
+RAMs' stated power).
 
 ## Open items
 
-They stand in `signoff/pending` with their figures.
+`signoff/pending` is empty: no known check fails on the layout of ca8be4f.
 
-- **Timing views.** The hold arcs of `apb_paddr[5]` and `apb_paddr[4]` in the Liberty views are
-  more pessimistic than flat extracted timing by 17.4 and 10.3 ps at SS (limit 10 ps), and `apb_paddr[5]` by 12.8 ps at TT and 10.4 ps at FF. All other
-  arcs agree within 3.3 ps and the clock latency within 0.1 ps. The cause is not yet found.
+- **Closing run and release.** `make signoff SIGNOFF_FLAGS=--record` from a clean checkout and
+  `signoff run signoff/tce.toml --release` on the same build are not yet recorded; no `v1.0` tag.
+- **Setup margin by unit.** The ten worst paths at SS are not yet listed.
+- **Integration notes** (doc/integration.rst) still give the figures of run 009.
 - Not run or not judged: the DRC deck ran on 47 of the die's 231 windows, as sign-off chooses;
-  one mutant (`tce_sram_2p` read enable stuck at 1) survives because the RAM model holds its output
-  between reads, so no port can show it; the APB reset during a settings copy is checked at the
-  ports, and a torn copy that the testbench's next apply repairs would not be seen (doc/design_review.rst).
+  the history-bank RAM model still holds its data between reads; one clock ratio is tested; the
+  testbench's inverted read data adds toggles to the power workload, which was not re-measured;
+  one extraction stop (RCX-0577) was seen in 8 builds.
 
 ## Using it
 
