@@ -259,6 +259,28 @@ check-handoff-sdc-bad: $(VIEWS)/tce_func_ss.sdc
 	then echo "check-handoff-sdc-bad: the missing clock and the missing budget fail, as they must"; \
 	else echo "check-handoff-sdc-bad: the check did not fail on both bad inputs for their faults"; exit 1; fi
 
+# The ten worst setup paths at SS by unit, as a parent's timer sees them with the hand-off views.
+# The list fails when one of them misses setup.
+.PHONY: worst-paths worst-paths-bad
+WORST_PATHS_RUN = python3 scripts/worst_paths.py --libs "$(call liberty_at,SS)" --netlist $(VIEWS)/tce.v \
+    --spef $(VIEWS)/tce.spef --count 10
+
+worst-paths: $(VIEWS)/tce_func_ss.sdc
+	@$(WORST_PATHS_RUN) --sdc $< --out $(CHECKS)/worst_paths
+
+# Bad input: the same file with the clock 20 ps shorter, which the worst paths cannot meet.
+WORST_BAD := $(CHECKS)/worst_paths_bad
+
+worst-paths-bad: $(VIEWS)/tce_func_ss.sdc
+	rm -rf $(WORST_BAD) && mkdir -p $(WORST_BAD)
+	sed 's/^create_clock -name clk -period 673.4000 /create_clock -name clk -period 653.4000 /' $< > $(WORST_BAD)/short_clock.sdc
+	grep -q 'period 653.4000' $(WORST_BAD)/short_clock.sdc
+	@$(WORST_PATHS_RUN) --sdc $(WORST_BAD)/short_clock.sdc --out $(WORST_BAD) > $(WORST_BAD)/check.log; status=$$?; \
+	cat $(WORST_BAD)/check.log; \
+	if [ $$status -eq 1 ] && grep -q '^worst_paths: FAIL' $(WORST_BAD)/check.log; \
+	then echo "worst-paths-bad: the shortened clock fails, as it must"; \
+	else echo "worst-paths-bad: the list ended with $$status on a clock it cannot meet"; exit 1; fi
+
 flow: eco picture routed-picture check-floorplan check-clock
 
 # Layout pictures, cut to 16 colours to keep them near 100 kB
@@ -352,7 +374,7 @@ ci: ci-flow
 ci-flow: eco check-reports check-reports-bad equiv-routed early check-floorplan check-floorplan-bad \
 	check-clock check-clock-bad check-reset check-reset-bad check-scan check-scan-bad model-check \
 	check-lef check-lef-bad check-pitch-bad check-handoff-sdc-func_ss check-handoff-sdc-func_ff \
-	check-handoff-sdc-shift_ss check-handoff-sdc-bad
+	check-handoff-sdc-shift_ss check-handoff-sdc-bad worst-paths-bad
 
 # The C model's own checks, and the faults they must catch
 model-check:
@@ -364,7 +386,7 @@ model-check:
 SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 OWN_CHECKS ?= check-floorplan check-clock check-reset check-reset-final check-scan check-views check-targets \
-	check-lef check-handoff-sdc
+	check-lef check-handoff-sdc worst-paths
 
 signoff: flow views
 	status=0; signoff run signoff/tce.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
