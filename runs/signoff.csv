@@ -6,17 +6,17 @@ tce,bench_reuse_fill_cycles,19
 tce,bench_reuse_latency_cycles,19
 tce,bench_search_cycles_per_block,16
 tce,bench_search_fill_cycles,57
-tce,cell_area_um2,10962.4
+tce,cell_area_um2,10459
 tce,core_area_um2,21163.9
 tce,die_area_um2,21836.3
 tce,excepted_endpoints,2209
 tce,exceptions,17
-tce,hold_slack_ns,0.006289
+tce,hold_slack_ns,0.003283
 tce,max_delays_ns,6.6734
 tce,period_ns,0.6734
-tce,power_mw,65.9186
+tce,power_mw,65.6085
 tce,search_lane_cycles_per_block,128
-tce,setup_slack_ns,0.008875
+tce,setup_slack_ns,0.01189
 tce,synth_cells,62944
 tce,timed_endpoints,61842
-tce,wire_length_um,359982
+tce,wire_length_um,351371
