@@ -18,9 +18,10 @@ partner, and ``frame_in[i]`` at the same offset as ``frame_out[i]``. The
 history pins have no east partner and take their own band above the
 sideband. APB, scan and reset pins are on the south edge on M5, and ``clk``
 within 2 um of the southwest corner, where the media engine's clock spine
-ends. The abstract obstructs M1 to M9 over the whole outline, so the parent
-routes no signal over the macro and reaches its supplies only at the M9
-pins.
+ends. The abstract obstructs M1 to M8 over the whole outline, apart from the
+pin access notches of the M4 and M5 pins. M9 holds the supply pins alone and
+has no obstruction, so that the parent's M9 mesh lands on them; the parent
+routes no signal over the macro and keeps its own signals off M9 there.
 
 The instances cannot abut. Every ``enc_`` pin of the west instance would
 meet the ``pix_`` pin of the east one on the same M4 track and short the two
@@ -47,7 +48,7 @@ sites, so the south pins of every instance stay on the parent's tracks when
 the first instance is placed on them. The room beyond the least channel is
 free for the parent's repeaters.
 
-.. table:: Instance pitch, run 009 (RTL be53e21, flow fb6f8a5)
+.. table:: Instance pitch, run 013 (commit 2c7dc00, RTL be53e21)
 
    ==============================  =============================================
    Figure                          Value
@@ -66,7 +67,7 @@ check-targets`` reads the abstract and the final DEF, places a second
 instance at that pitch, and fails on any two nets whose pins come within
 their layer's widest spacing. It also recomputes the least channel from the
 abstract's pins and the technology LEF, and holds the pitch to the mesh. On
-run 009 it passed 14 of 14 checks, and ``make check-pitch-bad`` saw it fail
+run 013 it passed 14 of 14 checks, and ``make check-pitch-bad`` saw it fail
 at an abutted pitch, at one mesh pitch less, and at half a mesh pitch more.
 
 Power
@@ -80,23 +81,30 @@ from these pins with ideal supplies on them. The specification's limit of 2%
 applies per rail to the sum of the parent's drop up to the pins and the
 block's own drop, so the parent's share is what the last column leaves.
 
-.. table:: Supplies at TT (0.70 V) on the workload, run 009 (RTL be53e21, flow fb6f8a5)
+.. table:: Supplies at TT (0.70 V) on the workload, run 013 (commit 2c7dc00, RTL be53e21)
 
    ====  ======================  =======  ===============  ===============
    Rail  M9 pins (x of west      Current  Block's drop     Parent's share
          edge, k = 0 to 9)
    ====  ======================  =======  ===============  ===============
-   VDD   4.88 + 21.6 k um        94.2 mA  8.41 mV (1.20%)  5.59 mV (0.80%)
-   VSS   2.28 + 21.6 k um        94.2 mA  8.48 mV (1.21%)  5.52 mV (0.79%)
+   VDD   4.88 + 21.6 k um        93.7 mA  8.40 mV (1.20%)  5.60 mV (0.80%)
+   VSS   2.28 + 21.6 k um        93.7 mA  8.48 mV (1.21%)  5.52 mV (0.79%)
    ====  ======================  =======  ===============  ===============
 
-The current is the sign-off power on the workload, 65.9 mW, over 0.70 V.
+The current is the sign-off power on the workload, 65.6 mW, over 0.70 V. The
+drop is the sign-off command's static analysis with ideal supplies on the ten
+M9 pin shapes of each rail; the worst points of both rails lie at the north
+edge in the channel between two queue RAMs, at x = 137.7 um (VDD) and
+137.9 um (VSS).
 
 Clocks and timing views
 -----------------------
 
 The Liberty views at SS, TT and FF state the insertion delay of each clock
-from its pin to the registers. The parent balances its tree to that latency.
+from its pin to the registers, as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on the clock pin. The parent balances its tree to
+that latency. The views hold nominal delays: the parent applies its own
+derates and clock uncertainty to them.
 Port budgets count from the mean clock arrival at the registers:
 
 ==================  ===========  ============
@@ -114,24 +122,30 @@ Minimum delays are 0. Every input is driven by ``BUFx4_ASAP7_75t_L`` and
 every output drives 5 fF. ``apb_pclk`` is asynchronous to ``clk``, and the
 macro synchronizes every crossing itself.
 
-.. table:: Clock latency in the Liberty views (ps), run 009 (RTL be53e21, flow fb6f8a5)
+.. table:: Clock latency in the Liberty views (ps) at 0 ps input transition, run 013 (commit 2c7dc00, RTL be53e21)
 
    ============  ======  ===============  ===============
    Clock         Corner  Rise, min / max  Fall, min / max
    ============  ======  ===============  ===============
-   ``clk``       SS      263.3 / 303.2    279.9 / 329.9
-   ``clk``       TT      207.1 / 238.4    218.4 / 254.0
-   ``clk``       FF      177.2 / 206.4    185.3 / 218.5
-   ``apb_pclk``  SS      79.0 / 94.6      78.3 / 102.9
-   ``apb_pclk``  TT      58.8 / 73.6      58.4 / 76.8
-   ``apb_pclk``  FF      47.8 / 62.4      47.4 / 63.4
+   ``clk``       SS      257.9 / 303.3    274.5 / 328.6
+   ``clk``       TT      203.7 / 240.7    215.1 / 255.7
+   ``clk``       FF      174.5 / 208.2    182.4 / 220.9
+   ``apb_pclk``  SS      79.5 / 95.6      78.8 / 104.0
+   ``apb_pclk``  TT      59.3 / 74.8      58.9 / 78.0
+   ``apb_pclk``  FF      48.2 / 63.6      47.9 / 64.7
    ============  ======  ===============  ===============
 
-SS is 0.63 V at 100 C, TT 0.70 V at 25 C and FF 0.77 V at 0 C. ``make
-check-views`` found these latencies within 0.1 ps of flat extracted timing
-at every corner. The hold arcs of ``apb_paddr[5]`` and ``apb_paddr[4]`` are
-more pessimistic than flat timing by up to 17.4 ps at SS, against a limit of
-10 ps, and stay open.
+SS is 0.63 V at 100 C, TT 0.70 V at 25 C and FF 0.77 V at 0 C. The shift-mode
+views (``tce_shift_ss.lib`` and the others) state the same latencies, but
+for the maximum fall latency of ``clk``, which is up to 0.2 ps shorter. Each
+view was written in a timer session of its own corner. On run 013 ``make
+check-views`` compared the latencies and every port arc of the six views
+(953 arcs in each functional view, 989 in each shift view) with flat timing
+of the routed netlist and its SPEF at the same corner, and passed at SS, TT
+and FF in both modes. The latencies agree within 0.21 ps. The largest arc
+difference is +8.44 ps, on the maximum delay from ``apb_pclk`` to
+``apb_pready`` in the functional SS view, under the limit of 10 ps; every
+other arc is within 5.2 ps.
 
 Resets and streams
 ------------------
@@ -181,7 +195,7 @@ a clock domain. The tester runs them as follows.
 ``scan_en`` is at x = 40.86 um and ``scan_mode`` at 41.10 um on the south
 edge, on M5 like the chain pins.
 
-.. table:: Scan chains, run 009 (RTL be53e21, flow fb6f8a5), pin x on the south edge
+.. table:: Scan chains, run 013 (commit 2c7dc00, RTL be53e21), pin x on the south edge
 
    =====  ============  =====  =================  ==================  ========
    Chain  Clock         Flops  ``scan_in`` (um)   ``scan_out`` (um)   Inverts
@@ -205,11 +219,12 @@ edge, on M5 like the chain pins.
    =====  ============  =====  =================  ==================  ========
 
 The order of the flops in each chain, with their inversions, is in the chain
-listing among the hand-off files. On run 009 ``make check-scan`` shifted
-through all 16 chains of the final netlist, and sign-off timed the shift at
-200 MHz with +468 ps of setup slack at SS and +6.3 ps of hold slack at FF.
-Capture was not simulated, and no test patterns or fault coverage have been
-produced.
+listing among the hand-off files; the clock tree stage orders each chain by
+the leaf buffers of the tree. On run 013 ``make check-scan`` shifted through
+all 16 chains of the final netlist (14,905 flops, 10 s of simulation), and
+sign-off timed the shift at 200 MHz with +472 ps of setup slack at SS and
++3.3 ps of hold slack at FF. Capture was not simulated, and no test patterns
+or fault coverage have been produced.
 
 RAM views
 ---------
@@ -222,7 +237,7 @@ These figures rest on it and are estimates:
 * setup and hold at SS and FF of every path into and out of a RAM, inside
   the block (the ports are registered, so no port arc of the views passes
   through a RAM),
-* the power (30.7 mW of the 65.9 mW is the RAMs' power from their views),
+* the power (30.8 mW of the 65.6 mW on run 013 is the RAMs' power from their views),
   and with it the current per rail and the static drop,
 * the load of the RAM clock pins on the clock tree, and so a small part of
   the latency at SS and FF.
@@ -235,39 +250,58 @@ Hand-off files
 --------------
 
 Each file is a make target under the build folder (``BUILD``, by default
-``build/flow``), and ``make views`` builds every file of the views folder.
+``build/flow``), and ``make views`` builds every file of the views folder
+from the final layout of the ECO stage. The Liberty views, the hand-off SDC
+and the views check all read the same netlist and SPEF, ``tce.v`` and
+``tce.spef``, which are copies of the ECO stage's ``final.v`` and
+``final.spef``.
 
-===================  ==================================================  ===================================
-File                 Content                                             Make target
-===================  ==================================================  ===================================
-``tce.lef``          abstract: outline, pins, obstructions on M1 to M9   ``$(BUILD)/views/tce.lef``
-``tce.gds``          layout, with the RAMs as empty cells                ``$(BUILD)/views/tce.gds``
-``tce_ss.lib``       timing view at SS                                   ``$(BUILD)/views/tce_ss.lib``
-``tce_tt.lib``       timing view at TT                                   ``$(BUILD)/views/tce_tt.lib``
-``tce_ff.lib``       timing view at FF                                   ``$(BUILD)/views/tce_ff.lib``
-``tce.v``            routed netlist with the scan chains                 ``$(BUILD)/views/tce.v``
-``tce.spef``         parasitics of the routed layout                     ``$(BUILD)/views/tce.spef``
-``tce.sdc``          functional and shift constraints with numeric       ``$(BUILD)/views/tce.sdc``
-                     budgets
-``scan_chains.txt``  scan chain listing: chain, position, clock, flop,   ``$(BUILD)/stitch/scan_chains.txt``
-                     inversion                                           (``make stitch``)
-===================  ==================================================  ===================================
+=========================  ============================================  ==========================================
+File                       Content                                       Make target
+=========================  ============================================  ==========================================
+``tce.lef``                abstract: outline, pins, obstructions on M1   ``$(BUILD)/views/tce.lef``
+                           to M8, supply pins on M9
+``tce.gds``                layout, with the RAMs as empty cells          ``$(BUILD)/views/tce.gds``
+``tce_ss.lib``,            timing views, functional mode, at SS, TT      ``$(BUILD)/views/tce_ss.lib`` and so on
+``tce_tt.lib``,            and FF
+``tce_ff.lib``
+``tce_shift_ss.lib``,      timing views, shift mode, with the scan       ``$(BUILD)/views/tce_shift_ss.lib`` and so
+``tce_shift_tt.lib``,      ports' arcs at the 200 MHz shift clock        on
+``tce_shift_ff.lib``
+``tce.v``                  routed netlist with the scan chains           ``$(BUILD)/views/tce.v``
+``tce.spef``               parasitics of the routed layout               ``$(BUILD)/views/tce.spef``
+``tce_func_ss.sdc`` to     constraints of each mode and corner with      ``$(BUILD)/views/tce_func_ss.sdc`` and so
+``tce_shift_ff.sdc``       numeric budgets, six files                    on
+``scan_chains.txt``        scan chain listing: chain, position, clock,   ``$(BUILD)/clock_tree/scan_chains.txt``
+                           flop, inversion                               (``make clock-tree``)
+=========================  ============================================  ==========================================
 
-The hand-off SDC comes as one file for each mode and corner, from
-``tce_func_ss.sdc`` to ``tce_shift_ff.sdc``, which ``flow/handoff_sdc.py``
-writes from the flow's constraints and the views. Every budget in them is a
-plain number against the clock at its pin: the budget of the table above
-plus the clock's arrival at the register nearest the mean, late for ``-max``
-and early for ``-min`` under the 5% derates. The 270 ps input budget of
-``pix_tvalid`` thus reads 579.5 ps at SS. On run 009 that arrival moves by
-94 ps between FF and SS, a third of the 270 ps budgets, and an SDC holds one
-value for each delay, hence a file for each corner. Each file's header gives
-the arrivals it holds beside the latency of the corner's Liberty view. A file is
-read with the kit's cells of its corner, ``tce.v`` and ``tce.spef``. It does
-not apply to the macro read as its Liberty cell, whose arcs already hold the
-budgets and whose inside its exceptions name. ``make check-handoff-sdc``
-loads each file so in a fresh timer session. On the views of run 009 every
-port of the functional files had the same slack as under the flow's own
-constraints at all three corners. The shift files match as well, but 24,526
-endpoints stay unconstrained in them with ``scan_en`` held high, the scan
-inputs of the gated registers among them, and that check stays open.
+The hand-off SDC comes as one file for each mode and corner, which
+``flow/handoff_sdc.py`` writes from the flow's constraints and the views.
+Every budget in them is a plain number against the clock at its pin: the
+budget of the table above plus the clock's arrival at the register nearest
+the mean, late for ``-max`` and early for ``-min`` under the 5% derates. The
+270 ps input budget of ``pix_tvalid`` thus reads 576.0 ps at SS. The late
+arrival of ``clk`` is 205.7 ps at FF and 306.0 ps at SS, a move of over a third
+of the 270 ps budgets, and an SDC holds one value for each delay, hence a file for each corner. Each
+file's header gives the arrivals it holds beside the latency of the corner's
+Liberty view. The files hold the derates, the clock uncertainty and the
+block's exceptions as well. In the shift files ``scan_mode`` and ``scan_en``
+are held at 1; ``scan_en`` is held on the scan flops' SE pins rather than at
+its port, so that the clock gates still pass the shift clock to the timer
+and ``scan_en`` itself is timed at the gates.
+
+A file is read with the kit's cells of its corner, ``tce.v`` and
+``tce.spef``. It does not apply to the macro read as its Liberty cell, whose
+arcs already hold the budgets and whose inside its exceptions name. ``make
+check-handoff-sdc`` loads each file so in a fresh timer session, with
+nothing of this project's flow. On run 013 all six files passed 7 of 7
+checks: SDC commands alone with no source, procedure or path; read without
+a warning; both clocks at their periods; a budget on every port but
+``rst_n`` and ``apb_presetn``, which a path delay bounds; no endpoint left
+unconstrained (two in the functional files and three in the shift files are
+bounded by a path delay alone); a clock on every register and no loop; and
+every port's slack equal within 0.5 ps to its slack under the flow's own
+constraints (the largest difference was 0.000 ps). ``make
+check-handoff-sdc-bad`` sees the check fail on the SS file without the clock
+of ``apb_pclk`` and on the same file without the budget of ``pix_tvalid``.
