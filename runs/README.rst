@@ -187,11 +187,21 @@ markers in the flow's rows and the kit's deck in sign-off's rows.
      - 0 router
      - 10,459 um2 of cells
      - 70,638 placed
+   * - `013 <013_closing_run.rst>`_, closing run: make signoff with --record from an empty build, then --release
+     - be53e21 (frozen)
+     - 2c7dc00
+     - sign-off: SIGNOFF PASS, and PASS with --release; every own check passed
+     - +11.9
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 10,459 um2 of cells
+     - 70,638 placed
 
-The picture of run 001 is ``placed.png``, made by ``make picture``: RAM rows on the north edge with
-their pin channels, the west and east pin bands and the south pins. ``routed.png`` is the routed
-layout of run 008 (``make routed-picture``). The power grid is left out of both so that the cells
-and wires show.
+``placed.png`` (``make picture``) and ``routed.png`` (``make routed-picture``) are the placement and
+the routed layout of run 013: RAM rows on the north edge with their pin channels, the west and east
+pin bands and the south pins. The power grid is left out of both so that the cells and wires show.
 
 ``make ci`` from an empty build folder (``BUILD=build/ci``, 8 threads) took 3 minutes 29 seconds
 at flow f2b7c56: the flow through detailed routing and the ECO, the gate on the routed reports and
