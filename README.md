@@ -9,60 +9,74 @@ evaluator lanes, which score eight candidate endpoint sets. The macro is one fla
 `tce`, clocked at 1.485 GHz, with four history RAMs and seven queue RAMs, and four instances sit
 in a row at a pitch of 237.6 um in the SoC, one per 4K120 stream.
 
-![Routed layout of runs 008 and 009](runs/routed.png)
+![Routed layout of run 013: RAM rows on the north edge, pin bands west and east, scan and APB pins south](runs/routed.png)
 
-**Status: not signed off.** On commit ca8be4f, a clean `make signoff` (run 012) gave every check of
-the sign-off command a pass but `record`, which compared against the figures of an earlier run
-because that run did not rewrite them. Two project checks failed there and are fixed since (commits
-2401bb2 and 126677f): the shift views check at SS and the shift hand-off SDC. The closing run with
-`--record` and `signoff run --release` on the current commit have not been recorded yet, so no
-release is made. The picture is still that of runs 008 and 009.
+**Status: signed off, release 1.0.** The figures below come from run 013: `make signoff` from an
+empty build on commit 2c7dc00 (RTL be53e21, frozen), which gave SIGNOFF PASS and passed every
+project check, and `signoff run signoff/tce.toml --release` on the same build, which also gave
+SIGNOFF PASS. Its figures are recorded in `runs/signoff.csv` (commit deb70ee). Release 1.0 is the
+tag `v1.0`, set on a commit only after `make signoff` from a clean checkout of it and `--release`
+on that build have both passed; that release run is run 014 in `runs/`. `signoff/pending` is
+empty.
 
 ## Targets and results
 
-Figures from run 009 (RTL be53e21, frozen; flow fb6f8a5), at SS 0.63 V 100 C unless named; where a
-cell says run 010 or 012, from that run (runs/README.rst). The
-RAMs have typical-only views, so figures on paths through them, power and IR drop are estimates.
+Run 013, commit 2c7dc00, at SS 0.63 V 100 C unless named. The RAMs have typical-only views, so
+figures on paths through them, power and IR drop are estimates.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS, func | 673.4 ps, slack >= 0 | +11.9 ps (run 012; +8.9 ps run 009), TNS 0 | sign-off `slack` |
-| Hold at FF | slack >= 0 | +3.3 ps (run 012; +6.3 ps run 009) | sign-off `slack` |
-| Scan shift at 200 MHz, both clocks | slack >= 0 | setup +468 ps | sign-off `slack` |
+| Core clock, setup at SS, func | 673.4 ps, slack >= 0 | +11.9 ps, TNS 0 | sign-off `slack` |
+| Hold, all corners | slack >= 0 | +3.3 ps at FF, +12.8 ps at SS | sign-off `slack` |
+| Scan shift at 200 MHz, both clocks | slack >= 0 | setup +472 ps at SS, hold +3.3 ps at FF | sign-off `slack` |
 | Uncertainty, port budgets, driver, load, 5% OCV | as specified | met | sign-off `sdc`, `constrained` |
-| Clock insertion delay | <= 380 ps | 288 ps (run 010; 293 ps run 009) | sign-off `clocks`, `make check-clock` |
-| Clock skew | <= 60 ps | 33.3 ps (run 010; 25.5 ps run 009) | sign-off `clocks`, `make check-clock` |
-| Port registers from the mean arrival | <= 33.7 ps | 15.1 ps (run 010; 11.2 ps run 009) | sign-off `clocks` |
-| Static IR drop per rail | <= 2% | 1.21% | sign-off `ir` |
-| SLVT share | <= 32% | 9.2% | `make check-floorplan`, `make check-targets` |
+| Clock insertion delay | <= 380 ps | 288 ps mean arrival at SS (sign-off); 314.8 ps latest (own check) | sign-off `clocks`, `make check-clock` |
+| Clock skew | <= 60 ps | 33.3 ps (sign-off); 25.2 ps (own check) | sign-off `clocks`, `make check-clock` |
+| Port registers from the mean arrival | <= 33.7 ps | 15.1 ps | sign-off `clocks` |
+| Static IR drop per rail | <= 2% | VDD 1.20%, VSS 1.21% | sign-off `ir` |
+| SLVT share | <= 32% | 9.6% of the final cells | `make check-targets` |
 | Reuse latency | <= 22 cycles | 19 | testbench workload, sign-off `goals` |
-| Reuse throughput | 8 cycles a block | 8.0 | testbench workload, sign-off `goals` |
+| Reuse throughput | 8 cycles a block | 8 | testbench workload, sign-off `goals` |
 | Full search, L = 8 | 128 lane-cycles a block | 16 cycles x 8 = 128 | testbench workload, sign-off `goals` |
-| Outline | 2:1 rectangle at 63% | die 208.98 x 104.49 um; netlist 62.7% of the core at freeze, 74.8% after layout | `make check-floorplan` |
-| West and east pins | mirrored offsets | 231 of 231 pairs | `make check-floorplan`, `make check-targets` |
+| Outline | 2:1 rectangle at 63% | die 208.98 x 104.49 um; netlist 62.7% of the core at freeze, 72.4% after layout | sign-off `placement`, `goals`, `make check-floorplan` |
+| West and east pins | mirrored offsets | 231 of 231 pairs, in the layout and the abstract | `make check-floorplan`, `make check-targets` |
+| Instance pitch | no two nets' pins meet | 237.6 um, channel 28.62 um against 19.20 um needed | `make check-targets` |
 | Clock pin | within 2 um of the SW corner | 1.02 um | `make check-floorplan` |
 | Layers | signals M1 to M7, power M8 and M9 | met | sign-off `routing`, `make check-floorplan` |
-| Size | about 80,000 placed instances | 70,638 placed cells (run 010; 77,967 run 009), 62,944 synthesized | sign-off `placement`, `size` |
+| Size | about 80,000 placed instances | 70,638 placed cells and 11 RAMs; 62,944 synthesized | sign-off `placement`, `size` |
 | Routing, DRC, LVS | clean | 0 router markers, DRC 0, LVS pass | sign-off `routing`, `drc`, `lvs` |
-| Timing views against flat timing | within 10 ps | every arc within 3.3 ps at SS, TT and FF in both modes (runs 011 and 012) | `make check-views` |
-| Function | bit-exact with the C model | 12 of 12 runs on RTL and netlists | sign-off `bench`, `gatesim`, `equiv`, `rtl` |
-| Coverage and mutants | 90%; 26 of 30 and 14 of 20 | lines 100%, branches 99.4%; 30 of 30, 19 of 20 | sign-off `coverage`, `mutants` |
+| Timing views against flat timing | within 10 ps | latencies within 0.21 ps; arcs within 8.44 ps (apb_pready at SS), all others within 5.2 ps, both modes, three corners | `make check-views` |
+| Hand-off SDC | loads with the views alone | 7 of 7 checks in each of six files | `make check-handoff-sdc` |
+| Function | bit-exact with the C model | 12 of 12 runs on RTL, synthesized and final netlists | sign-off `bench`, `gatesim`, `equiv`, `rtl` |
+| Coverage and mutants | 90%; 26 of 30 and 14 of 20 | lines 100%, branches 99.4%; 30 of 30 and 20 of 20 | sign-off `coverage`, `mutants` |
 
-Power on the workload at TT is 65.6 mW in run 012 (65.9 mW in run 009, of which 30.7 mW is the
-RAMs' stated power).
+Power on the workload at TT is 65.6 mW, of which 30.8 mW is the RAMs' stated power. The ten worst
+setup paths at SS, all in the colour conversion, the reuse refit and the candidate stage, are
+listed by unit in runs/013_closing_run.rst with what would be tried next.
 
-## Open items
+The placed size is below the 80,000 instances of the plan: fixing the hold buffers at their cause
+(scan chains ordered by clock tree leaf, run 010) took them from 9,488 to 2,477.
 
-`signoff/pending` is empty: no known check fails on the layout of ca8be4f.
+## Closed and open
 
-- **Closing run and release.** `make signoff SIGNOFF_FLAGS=--record` from a clean checkout and
-  `signoff run signoff/tce.toml --release` on the same build are not yet recorded; no `v1.0` tag.
-- **Setup margin by unit.** The ten worst paths at SS are not yet listed.
-- **Integration notes** (doc/integration.rst) still give the figures of run 009.
-- Not run or not judged: the DRC deck ran on 47 of the die's 231 windows, as sign-off chooses;
-  the history-bank RAM model still holds its data between reads; one clock ratio is tested; the
-  testbench's inverted read data adds toggles to the power workload, which was not re-measured;
-  one extraction stop (RCX-0577) was seen in 8 builds.
+Closed: every check of the sign-off command, with and without `--release`, and every project
+check: floorplan, clock, reset in four states, scan shift, views against flat timing, hand-off
+SDC, abstract, instance pitch, the targets check and the ten worst paths, each seen to fail on its
+kept bad input.
+
+Open, not judged or only estimated:
+
+- The RAMs have typical-only timing and power views in the kit, and no layout: paths through them,
+  power and IR drop are estimates, and the GDS holds empty cells for them.
+- The DRC deck ran on 47 of the die's 231 windows, as sign-off chooses; ASAP7 has no antenna rules
+  and no LVS deck (sign-off traced metal to the cell pins).
+- Setup margin is thin: +11.9 ps at SS by sign-off's extraction, +6.7 ps by the flow's SPEF that
+  the views hand off.
+- Scan capture was not simulated; no test patterns or fault coverage exist.
+- The history-bank RAM model holds its data between reads; one clock ratio between `clk` and
+  `apb_pclk` is tested; the testbench's inverted read data adds toggles to the power workload,
+  which was not re-measured; one extraction stop (RCX-0577) was seen in earlier builds, none in
+  runs 012 and 013.
 
 ## Using it
 
@@ -72,14 +86,18 @@ The test command that CI runs is
 
 It builds the flow at full size through detailed routing and the ECO stage, checks the routed
 reports against `signoff/pending`, proves the routed netlist equal to the RTL, runs
-`signoff run --early` on the placed design, the floorplan, clock, reset and scan checks and their
-bad inputs, the C model's checks, and `signoff run --only lock,design,bench,coverage,mutants`.
+`signoff run --early` on the placed design, the floorplan, clock, reset and scan checks, builds
+the views and checks the abstract and the hand-off SDC (functional at SS and FF, shift at SS), and
+runs the bad input of each of these, of the instance pitch and of the worst-paths list, the C
+model's checks, and `signoff run --only lock,design,bench,coverage,mutants`. The whole sign-off is
+`make signoff`, which CI does not run for its length.
 
 | Command | Builds |
 |---|---|
 | `make flow` | synthesis to the routed, filled database and its pictures |
-| `make views` | GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC |
+| `make views` | GDS, LEF abstract, Liberty at SS, TT and FF in both modes, netlist, SPEF and the hand-off SDC |
 | `make signoff` | everything from a clean checkout, the whole sign-off and the project's own checks |
+| `make worst-paths` | the ten worst setup paths at SS by unit, from the hand-off views |
 | `make -C tb` | the twelve testbench runs in Verilator |
 | `make -C model vectors` | the test vectors from `tests/cases/` through the C model |
 
