@@ -198,15 +198,34 @@ markers in the flow's rows and the kit's deck in sign-off's rows.
      - 0 router, 0 deck
      - 10,459 um2 of cells
      - 70,638 placed
+   * - `014 <014_release.rst>`_, release 1.0: make signoff from an empty build, then --release
+     - be53e21 (frozen)
+     - 2190076 (v1.0)
+     - sign-off: SIGNOFF PASS, and PASS with --release, record equal to run 013; every own check passed
+     - +11.9
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 10,459 um2 of cells
+     - 70,638 placed
 
 ``placed.png`` (``make picture``) and ``routed.png`` (``make routed-picture``) are the placement and
 the routed layout of run 013: RAM rows on the north edge with their pin channels, the west and east
 pin bands and the south pins. The power grid is left out of both so that the cells and wires show.
 
-``make ci`` from an empty build folder (``BUILD=build/ci``, 8 threads) took 3 minutes 29 seconds
-at flow f2b7c56: the flow through detailed routing and the ECO, the gate on the routed reports and
-its bad input, the equivalence of the routed netlist with the RTL (15 s), ``signoff run --early``
-on the placed DEF (84 s), the floorplan and clock checks with their bad inputs, and the bench.
+``make ci`` through ``.ci/run`` from a fresh clone of 2190076 with an empty HOME took 11 minutes
+31 seconds beside run 014: the flow through detailed routing and the ECO, the gate on the routed
+reports, the equivalence of the routed netlist with the RTL, ``signoff run --early`` on the placed
+DEF, the floorplan, clock, reset and scan checks, the abstract, the hand-off SDC in three of its
+six files, the bad input of each of these and of the instance pitch and the worst-paths list, the
+C model's checks, and the bench.
+
+Reproducibility: runs 013 and 014, from the same flow inputs, gave the same final DEF, LEF and
+Liberty byte for byte and the same sign-off figures. The GDS differs in its date stamps alone.
+The hand-off SDC of run 014 held the RAM cells' derates in another order than run 013's, since the
+timer writes them in no fixed order; ``flow/handoff_sdc.py`` sorts them by cell since release
+1.0.
 
 RTL freeze
 ----------

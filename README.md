@@ -15,13 +15,13 @@ in a row at a pitch of 237.6 um in the SoC, one per 4K120 stream.
 empty build on commit 2c7dc00 (RTL be53e21, frozen), which gave SIGNOFF PASS and passed every
 project check, and `signoff run signoff/tce.toml --release` on the same build, which also gave
 SIGNOFF PASS. Its figures are recorded in `runs/signoff.csv` (commit deb70ee). Release 1.0 is the
-tag `v1.0`, set on a commit only after `make signoff` from a clean checkout of it and `--release`
-on that build have both passed; that release run is run 014 in `runs/`. `signoff/pending` is
-empty.
+tag `v1.0` on commit 2190076: `make signoff` from a clean checkout of it and `--release` on that
+build both gave SIGNOFF PASS with every project check passing (run 014), and every figure of the
+sign-off command equal to run 013's. `signoff/pending` is empty.
 
 ## Targets and results
 
-Run 013, commit 2c7dc00, at SS 0.63 V 100 C unless named. The RAMs have typical-only views, so
+Run 013, commit 2c7dc00, repeated unchanged by run 014 on v1.0, at SS 0.63 V 100 C unless named. The RAMs have typical-only views, so
 figures on paths through them, power and IR drop are estimates.
 
 | Target | Limit | Measured | Where |
