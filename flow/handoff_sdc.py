@@ -238,6 +238,26 @@ def natural(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
+LIB_CELL_DERATE = re.compile(r"^set_timing_derate .*\[get_lib_cells \{([^}]+)\}\]$")
+
+
+def settle_derates(body):
+    """Each run of derates on library cells in the order of the cells' names.
+
+    The timer writes them in no fixed order, so two runs of one layout would give two files."""
+    settled, run = [], []
+    for text in body + [None]:
+        found = LIB_CELL_DERATE.match(text) if text is not None else None
+        if found:
+            run.append((found.group(1), len(run), text))
+            continue
+        settled.extend(text for _, _, text in sorted(run))
+        run = []
+        if text is not None:
+            settled.append(text)
+    return settled
+
+
 def main():
     parser = argparse.ArgumentParser()
     for option in ("mode", "corner", "sdc", "libs", "netlist", "spef", "view", "out", "work"):
@@ -291,7 +311,7 @@ def main():
             cannot_run("the shift constraints hold scan_en at its port %d times, not once" % len(held))
         commands[held[0]] = "# scan_en: held at 1 on the scan flops' SE pins and free at the clock gates,\n" \
                             "# whose SE held at 1 would pass no clock edge in OpenSTA\n" + SCAN_EN_FLOPS
-    body = rewrite(commands, arrivals)
+    body = settle_derates(rewrite(commands, arrivals))
     output_delays = {}
     for text in body:
         found = re.match(r"set_output_delay (\S+) .* -max .*\[get_ports \{([^}]+)\}\]$", text.split("\n")[-1])
