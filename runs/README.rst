@@ -225,7 +225,8 @@ Reproducibility: runs 013 and 014, from the same flow inputs, gave the same fina
 Liberty byte for byte and the same sign-off figures. The GDS differs in its date stamps alone.
 The hand-off SDC of run 014 held the RAM cells' derates in another order than run 013's, since the
 timer writes them in no fixed order; ``flow/handoff_sdc.py`` sorts them by cell since release
-1.0.
+1.0. With that change, ``make check-handoff-sdc`` wrote the six files again on the builds of runs
+013 and 014: the two builds' files are byte for byte the same, and each passed 7 of 7 checks.
 
 RTL freeze
 ----------
