@@ -34,13 +34,13 @@ design a pixel is numbered in raster order, p = 4y + x.
 
 The ingress beat (``pix_tdata``, 192 bits) carries one 4:2:0 block:
 
-==============  =========================================================
-Bits            Content
-==============  =========================================================
-8p+7 : 8p       Y of pixel p, p = 0..15 (bits 127:0)
-128+8q+7:128+8q Cb of chroma sample q, q = 0..3 (bits 159:128)
-160+8q+7:160+8q Cr of chroma sample q, q = 0..3 (bits 191:160)
-==============  =========================================================
+=================  =========================================================
+Bits               Content
+=================  =========================================================
+8p+7 : 8p          Y of pixel p, p = 0..15 (bits 127:0)
+128+8q+7 : 128+8q  Cb of chroma sample q, q = 0..3 (bits 159:128)
+160+8q+7 : 160+8q  Cr of chroma sample q, q = 0..3 (bits 191:160)
+=================  =========================================================
 
 Chroma sample q = 2(y/2) + (x/2) covers the 2x2 pixels of its quadrant
 (integer division). The tag (``pix_tuser``, 20 bits) is opaque and is

@@ -27,19 +27,19 @@ signoff``), and its figures stand in ``runs/signoff.csv``:
     hold/func/FF 0.008711 ns, u_search.bank_palettes[520]$_DFF_P_/QN to u_search.bank_palettes[1096]$_DFF_P_/SI
     drop/VDD 1.3707 % (at most 2)    drop/VSS 1.2593 % (at most 2)
 
-=================================  ==============  ==============  ==============
+=================================  ==============  ===============  ==============
 Figure                             Run 006, whole  Run 006, groups  Run 007
-=================================  ==============  ==============  ==============
-Setup, func SS / FF (ps)           +15.8 / +173    +7.5 / +169     +11.7 / +173
-Setup, shift SS (ps)               -260            +462            +465
-Hold, func SS / FF (ps)            +25.9 / +8.7    +25.6 / +8.6    +25.2 / +8.7
-Clock latency / skew, SS (ps)      282 / 29        282 / 24        277 / 25
-Port registers, worst offset (ps)  8.9             11.6            8.1
-IR drop, worst rail                0.97%           1.84%           1.37%
-DRC markers, router / deck         0 / 1,376       0 / 0           0 / 0
-Power at TT (mW)                   66.2            66.4            66.1
-Placed cells, utilization          80,269, 75.3%   79,242, 75.1%   79,744, 75.0%
-=================================  ==============  ==============  ==============
+=================================  ==============  ===============  ==============
+Setup, func SS / FF (ps)           +15.8 / +173    +7.5 / +169      +11.7 / +173
+Setup, shift SS (ps)               -260            +462             +465
+Hold, func SS / FF (ps)            +25.9 / +8.7    +25.6 / +8.6     +25.2 / +8.7
+Clock latency / skew, SS (ps)      282 / 29        282 / 24         277 / 25
+Port registers, worst offset (ps)  8.9             11.6             8.1
+IR drop, worst rail                0.97%           1.84%            1.37%
+DRC markers, router / deck         0 / 1,376       0 / 0            0 / 0
+Power at TT (mW)                   66.2            66.4             66.1
+Placed cells, utilization          80,269, 75.3%   79,242, 75.1%    79,744, 75.0%
+=================================  ==============  ===============  ==============
 
 The one open item is the structure check's 12 unread inputs (apb_paddr[1:0] and
 apb_pwdata[31:22]), which the register map leaves unused. It needs an ``[[allow]]`` entry with

@@ -1,5 +1,5 @@
 Run 008: scan_out gated by scan_mode, RTL freeze and the whole sign-off
-======================================================================
+=======================================================================
 
 The four-state reset check on the final netlist of run 007 found every ``scan_out`` unknown in all
 1,166 samples after reset. Each chain ended on a flop without reset (chain 15 on
