@@ -1,8 +1,8 @@
 Run 013: closing run, make signoff with --record and the release bars
 =====================================================================
 
-Commit 2c7dc00 (RTL be53e21, frozen), a fresh clone with an empty build folder on a link under
-/var/cache::
+Commit 2c7dc00 (RTL be53e21, frozen), a fresh clone with an empty build folder, kept outside
+the checkout::
 
     make signoff BUILD=build/flow THREADS=8 SIGNOFF_FLAGS=--record
 

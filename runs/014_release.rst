@@ -1,8 +1,8 @@
 Run 014: release 1.0
 ====================
 
-Commit 2190076, tagged ``v1.0``: a fresh clone with an empty build folder on a link under
-/var/cache, then the release bars on the same build::
+Commit 2190076, tagged ``v1.0``: a fresh clone with an empty build folder, kept outside the
+checkout, then the release bars on the same build::
 
     make signoff BUILD=build/flow THREADS=8
     signoff run signoff/tce.toml -D build=build/flow --out build/flow/signoff_release --release
