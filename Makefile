@@ -22,6 +22,7 @@ export FLOW_LIBERTY_FAST := $(call liberty_at,FF)
 
 include tools/tools.mk
 include tools/checks.mk
+include eco/frame_stats/frame_stats.mk
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
