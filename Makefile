@@ -142,15 +142,18 @@ $(BUILD)/route/routed.def: $(BUILD)/route/inputs.sum
 	$(call layout_stage,flow/route.tcl,$(@D),$(BUILD)/clock_tree/clock_tree.odb,slow fast)
 	cat $(@D)/summary.txt
 
-# ECO on the routed database
+# ECO on the routed database. A build of the frame statistics takes its own ECO stage instead,
+# on the final database of the release build that RELEASE_BUILD names.
 eco: $(BUILD)/eco/final.def
 
+ifndef RELEASE_BUILD
 $(BUILD)/eco/inputs.sum: $(BUILD)/route/routed.def flow/eco.tcl flow/route_report.tcl flow/setup.tcl flow/settings.tcl $(SDC_ALL) $(wildcard tools/hooks/*.tcl) flow/ports.tcl FORCE
 	$(stamp)
 
 $(BUILD)/eco/final.def: $(BUILD)/eco/inputs.sum
 	$(call layout_stage,flow/eco.tcl,$(@D),$(BUILD)/route/route.odb,slow fast)
 	cat $(@D)/summary.txt
+endif
 
 # Hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
 VIEWS := $(BUILD)/views

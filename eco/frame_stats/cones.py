@@ -376,7 +376,7 @@ def main():
             elif instance in layout.instances:
                 ref = ("old", instance, pin)
             elif instance in new_registers:
-                ref = ("new", ECO_PREFIX + "n_" + instance)
+                ref = ("new", ECO_PREFIX + "n_" + re.sub(r"\W", "_", instance))
             else:
                 fail("leaf %s is neither in the layout nor a new register" % instance)
         else:
@@ -384,7 +384,7 @@ def main():
             if twin:
                 ref = ("old",) + twin
             else:
-                ref = ("new", ECO_PREFIX + "n" + net.strip("_"))
+                ref = ("new", ECO_PREFIX + "n_" + re.sub(r"\W", "_", net).strip("_"))
                 copied[instance] = True
         references[net] = ref
         return ref

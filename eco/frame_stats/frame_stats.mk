@@ -7,7 +7,14 @@ FRAME_STATS_SRC := $(FRAME_STATS)/src
 FRAME_STATS_PATCHES := $(sort $(wildcard eco/frame_stats/*.patch))
 FRAME_STATS_SOURCES := design.json $(shell find rtl tb model tests -type f -not -path 'tb/vectors/*' | sort)
 
-.PHONY: frame-stats-src
+.PHONY: frame-stats-src frame-stats
+
+# The ECO build is a second make of this Makefile, on the patched copy and the ECO's own stage.
+FRAME_STATS_MAKE = $(MAKE) BUILD=$(FRAME_STATS) RELEASE_BUILD=$(BUILD) DESIGN_JSON=$(FRAME_STATS)/design.json
+FRAME_STATS_TARGETS ?= eco
+
+frame-stats: $(FRAME_STATS)/design.json $(BUILD)/eco/final.def
+	$(FRAME_STATS_MAKE) $(FRAME_STATS_TARGETS)
 
 # Patched copy
 frame-stats-src: $(FRAME_STATS)/design.json
@@ -22,3 +29,25 @@ $(FRAME_STATS)/design.json: $(FRAME_STATS_SRC)/inputs.sum
 	cp -r rtl tb model tests design.json $(FRAME_STATS_SRC)/
 	for patch in $(FRAME_STATS_PATCHES); do patch -s -d $(FRAME_STATS_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	python3 eco/frame_stats/design_json.py $(FRAME_STATS_SRC) $@
+
+# The ECO stage, in a build of the frame statistics: the cones that differ between the release
+# netlist and the patched one are planned, and the stage brings them into the release's final
+# database.
+ifdef RELEASE_BUILD
+FRAME_STATS_LEFS = $(addprefix --lef $(PLATFORM)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+	fakeram_256x64.lef fakeregfile_128x64.lef)
+FRAME_STATS_CELL_LIBS = $(addprefix --liberty ,$(filter $(LIB_DIR)/asap7sc7p5t_%,$(LIBERTY)))
+
+$(BUILD)/eco/inputs.sum: $(RELEASE_BUILD)/eco/final.def $(RELEASE_BUILD)/synth/tce.v $(BUILD)/synth/tce.v \
+	eco/frame_stats/cones.py eco/frame_stats/changed_registers.txt eco/frame_stats/eco.tcl flow/route_report.tcl \
+	flow/clock_report.tcl flow/setup.tcl flow/settings.tcl $(SDC_ALL) $(wildcard tools/hooks/*.tcl) FORCE
+	$(stamp)
+
+$(BUILD)/eco/final.def: $(BUILD)/eco/inputs.sum
+	python3 eco/frame_stats/cones.py --before $(RELEASE_BUILD)/synth/tce.v --after $(BUILD)/synth/tce.v \
+	    --layout $(RELEASE_BUILD)/eco/final.v $(FRAME_STATS_LEFS) $(FRAME_STATS_CELL_LIBS) \
+	    --changed eco/frame_stats/changed_registers.txt --plan $(@D)/plan.tcl --report $(@D)/plan.txt
+	ECO_PLAN=$(@D)/plan.tcl ECO_CHAINS=$(RELEASE_BUILD)/clock_tree/scan_chains.txt ECO_SPEF=$(RELEASE_BUILD)/eco/final.spef \
+	    $(call layout_stage,eco/frame_stats/eco.tcl,$(@D),$(RELEASE_BUILD)/eco/final.odb,slow fast)
+	cat $(@D)/summary.txt
+endif
