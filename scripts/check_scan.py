@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Trace every scan chain of a stitched netlist, hold it to the chain list, and shift through it.
+"""Trace every scan chain of a stitched netlist, hold it and its clocks to the chain list, and shift through it.
 
 Usage: check_scan.py --design NETLIST.v|LAYOUT.def --chains scan_chains.txt --out DIR --simulator COMMAND
 Exit 0 when every chain passes, 1 when one fails, 2 when the check can't run.
@@ -15,6 +15,8 @@ CHAINS = 16
 SCAN_FLOP = re.compile(r"SDF[HL]x\d")
 BUFFER = re.compile(r"(BUFx|HB\dxp|CKBUF)")
 INVERTER = re.compile(r"(INVx|INVxp|CKINV)")
+CLOCK_GATE = re.compile(r"ICGx\d")
+OUTPUT_PINS = ("Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L")
 SIMULATION_SECONDS = 900
 
 # Netlist written from a DEF by OpenROAD, with the flow's own LEF list
@@ -29,7 +31,7 @@ foreach master $macro_masters {
     read_lef $platform/lef/$master.lef
 }
 read_def %s
-write_verilog %s
+write_verilog -remove_cells {FILLER* TAPCELL*} %s
 """
 
 
@@ -43,7 +45,7 @@ def plain(name):
 
 
 def read_netlist(path):
-    """Instances as name -> (cell, {pin: net}), and nets joined by assign statements."""
+    """Instances as name -> (cell, {pin: net}), nets joined by assign statements, and input ports."""
     text = open(path).read()
     text = re.sub(r"//[^\n]*", "", text)
     text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
@@ -53,13 +55,24 @@ def read_netlist(path):
     body = modules[0]
     instances = {}
     aliases = []
+    inputs = set()
     pin_pattern = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^\s()]*)\s*\)")
     for statement in body.split(";"):
         statement = statement.strip()
         if not statement:
             continue
         first = statement.split(None, 1)[0]
-        if first in ("input", "output", "inout", "wire", "reg", "supply0", "supply1"):
+        if first == "input":
+            match = re.match(r"input\s+(?:\[(\d+):(\d+)\]\s*)?(.*)$", statement, flags=re.S)
+            for name in match.group(3).split(","):
+                name = plain(name.strip())
+                if match.group(1) is None:
+                    inputs.add(name)
+                    continue
+                low, high = sorted((int(match.group(1)), int(match.group(2))))
+                inputs.update("%s[%d]" % (name, bit) for bit in range(low, high + 1))
+            continue
+        if first in ("output", "inout", "wire", "reg", "supply0", "supply1"):
             continue
         if first == "assign":
             match = re.match(r"assign\s+(\\\S+|[^\s=]+)\s*=\s*(\\\S+|[^\s;]+)$", statement)
@@ -72,7 +85,7 @@ def read_netlist(path):
             cannot_run("unread statement: " + statement[:80])
         pins = {pin: plain(net) for pin, net in pin_pattern.findall(match.group(3))}
         instances[plain(match.group(2))] = (match.group(1), pins)
-    return instances, aliases
+    return instances, aliases, inputs
 
 
 def read_chain_list(path):
@@ -98,15 +111,50 @@ def read_chain_list(path):
 
 
 class Netlist:
-    def __init__(self, instances, aliases):
+    def __init__(self, instances, aliases, inputs):
         self.instances = instances
+        self.inputs = inputs
         self.loads = {}
+        self.drivers = {}
         for name, (cell, pins) in instances.items():
             for pin, net in pins.items():
                 self.loads.setdefault(net, []).append((name, pin))
+                if pin in OUTPUT_PINS:
+                    self.drivers[net] = (name, pin)
         # An assign makes its left side a load of its right side
+        self.assigned = {}
         for left, right in aliases:
             self.loads.setdefault(right, []).append((None, left))
+            self.assigned[left] = right
+        self.clock_sources = {}
+
+    def clock_port(self, net):
+        """Input port that drives a clock net through buffers, inverters and clock gates, and the
+        reason when there is none."""
+        path = []
+        while net not in self.clock_sources:
+            if net in path:
+                self.clock_sources[net] = (None, "a loop at net %s" % net)
+                break
+            path.append(net)
+            if net in self.inputs:
+                self.clock_sources[net] = (net, "")
+            elif net in self.assigned:
+                net = self.assigned[net]
+            elif net in self.drivers:
+                name, pin = self.drivers[net]
+                cell, pins = self.instances[name]
+                if pin == "Y" and (BUFFER.match(cell) or INVERTER.match(cell)) and "A" in pins:
+                    net = pins["A"]
+                elif pin == "GCLK" and CLOCK_GATE.match(cell) and "CLK" in pins:
+                    net = pins["CLK"]
+                else:
+                    self.clock_sources[net] = (None, "net %s from %s (%s)" % (net, name, cell))
+            else:
+                self.clock_sources[net] = (None, "net %s with no driver" % net)
+        for step in path:
+            self.clock_sources[step] = self.clock_sources[net]
+        return self.clock_sources[net]
 
     def next_stops(self, net):
         """Scan inputs and scan_out ports reached from a net through buffers and inverters."""
@@ -162,30 +210,37 @@ class Netlist:
             parity ^= 1
 
 
-def simulate(command, netlist, expected, out_dir):
+def simulate(command, netlist, expected, clock, judged, out_dir):
+    """One shift pass with only the clock of one domain running, judging the chains of that domain."""
     bench = os.path.abspath("tb/scan_shift_tb.sv")
-    line = "%s %s %s +expected=%s" % (command, os.path.abspath(netlist), bench, os.path.abspath(expected))
-    log_path = os.path.join(out_dir, "shift.log")
+    mask = sum(1 << chain for chain in judged)
+    line = "%s %s %s +expected=%s +clock=%s +chains=%x" % (command, os.path.abspath(netlist), bench,
+                                                          os.path.abspath(expected), clock, mask)
+    log_path = os.path.join(out_dir, "shift_%s.log" % clock)
     start = time.time()
     try:
         with open(log_path, "w") as log:
             status = subprocess.run(line, shell=True, cwd=out_dir, stdout=log, stderr=subprocess.STDOUT,
                                     timeout=SIMULATION_SECONDS).returncode
     except subprocess.TimeoutExpired:
-        cannot_run("the shift simulation ran past %d s" % SIMULATION_SECONDS)
+        cannot_run("the shift simulation on %s ran past %d s" % (clock, SIMULATION_SECONDS))
     seconds = time.time() - start
     results = {}
     verdict = None
     for text in open(log_path):
-        match = re.match(r"SCAN CHAIN (\d+) expected (\d+) measured (-?\d+) inversion (\d) mismatches (\d+) first (-?\d+) (pass|FAIL)", text)
+        match = re.match(r"SCAN CHAIN (\d+) clock (\S+) expected (\d+) measured (-?\d+) inversion (\d) "
+                         r"mismatches (\d+) first (-?\d+) (pass|FAIL)", text)
         if match:
-            results[int(match.group(1))] = (int(match.group(3)), int(match.group(5)), match.group(7) == "pass")
+            if match.group(2) != clock:
+                cannot_run("the shift simulation on %s reports chain %s on %s" % (clock, match.group(1), match.group(2)))
+            results[int(match.group(1))] = (int(match.group(4)), int(match.group(6)), match.group(8) == "pass")
         elif text.startswith("SCAN SHIFT PASS"):
             verdict = True
         elif "SCAN SHIFT FAIL" in text:
             verdict = False
-    if verdict is None or len(results) != CHAINS:
-        cannot_run("the shift simulation gave no verdict (exit %d, see %s)" % (status, log_path))
+    if verdict is None or sorted(results) != sorted(judged):
+        cannot_run("the shift simulation on %s gave no verdict on chains %s (exit %d, see %s)" % (
+            clock, " ".join(map(str, sorted(judged))), status, log_path))
     return results, verdict and status == 0, seconds
 
 
@@ -222,21 +277,44 @@ def main():
         cannot_run("the chain list names chains %s, not 0 to %d" % (sorted(listed), CHAINS - 1))
 
     # Structure against the chain list
-    problems = {}
+    problems = {chain: [] for chain in range(CHAINS)}
     traced = {}
     for chain in range(CHAINS):
         flops, parity, broken = design.trace(chain)
         traced[chain] = (flops, parity)
         rows = listed[chain]
         if broken:
-            problems[chain] = broken
+            problems[chain].append(broken)
         elif [name for name, _ in flops] != [row[1] for row in rows]:
             at = next((i for i, (a, b) in enumerate(zip(flops, rows)) if a[0] != b[1]), min(len(flops), len(rows)))
-            problems[chain] = "netlist and list part at position %d" % at
+            problems[chain].append("netlist and list part at position %d" % at)
         elif [p for _, p in flops] != [row[2] for row in rows]:
-            problems[chain] = "inversions differ from the list"
-        elif len({row[0] for row in rows}) != 1:
-            problems[chain] = "crosses clocks " + " ".join(sorted({row[0] for row in rows}))
+            problems[chain].append("inversions differ from the list")
+
+    # Clock domains. A chain takes the clock of its first row, and every flop of it must be clocked
+    # from that port, as its own row must say.
+    domains = {}
+    ports = {}
+    for chain in range(CHAINS):
+        rows = listed[chain]
+        domain = rows[0][0]
+        domains[chain] = domain
+        if len({row[0] for row in rows}) != 1:
+            problems[chain].append("list crosses clocks " + " ".join(sorted({row[0] for row in rows})))
+        strays = []
+        for position, (clock, flop, _) in enumerate(rows):
+            if flop not in design.instances or "CLK" not in design.instances[flop][1]:
+                strays.append("%s at %d has no clock pin in the netlist" % (flop, position))
+                continue
+            port, reason = design.clock_port(design.instances[flop][1]["CLK"])
+            ports[port] = ports.get(port, 0) + 1
+            if port is None:
+                strays.append("%s at %d reaches no clock port, stops at %s" % (flop, position, reason))
+            elif port != domain or port != clock:
+                strays.append("%s at %d clocked from %s, listed %s" % (flop, position, port, clock))
+        if strays:
+            more = " and %d more" % (len(strays) - 1) if len(strays) > 1 else ""
+            problems[chain].append("clock domain: %s%s" % (strays[0], more))
 
     # Expected lengths and inversions for the bench; a broken chain gets the list's figures
     expected = os.path.join(args.out, "expected.hex")
@@ -247,20 +325,34 @@ def main():
             inversion = parity if parity is not None else len(listed[chain]) % 2
             handle.write("%08x\n" % ((inversion << 31) | length))
 
-    results, passed, seconds = simulate(args.simulator, netlist, expected, args.out)
+    # One shift pass a domain, with the other clocks held
+    results = {}
+    passed = True
+    timings = []
+    for clock in sorted(set(domains.values())):
+        judged = [chain for chain in range(CHAINS) if domains[chain] == clock]
+        pass_results, pass_verdict, seconds = simulate(args.simulator, netlist, expected, clock, judged, args.out)
+        results.update(pass_results)
+        passed = passed and pass_verdict
+        timings.append("%s %.1f s" % (clock, seconds))
 
-    print("%5s %-9s %7s %7s %9s %9s %10s  %s" % ("chain", "clock", "length", "listed", "inverted", "measured", "mismatches", "result"))
+    print("%5s %-9s %7s %7s %9s %9s %10s  %s" % ("chain", "domain", "length", "listed", "inverted", "measured",
+                                                 "mismatches", "result"))
     failures = 0
     for chain in range(CHAINS):
         flops, parity = traced[chain]
         measured, mismatches, shifted = results[chain]
-        ok = chain not in problems and shifted and measured == len(flops)
-        failures += not ok
-        note = "pass" if ok else "FAIL " + problems.get(chain, "shift")
-        print("%5d %-9s %7d %7d %9s %9d %10d  %s" % (chain, listed[chain][0][0], len(flops), len(listed[chain]),
+        if not (shifted and measured == len(flops)):
+            seen = "scan_out unknown throughout" if measured < 0 else "out after %d cycles" % measured
+            problems[chain].append("shift on %s alone: %s, %d mismatches" % (domains[chain], seen, mismatches))
+        failures += bool(problems[chain])
+        note = "FAIL " + "; ".join(problems[chain]) if problems[chain] else "pass"
+        print("%5d %-9s %7d %7d %9s %9d %10d  %s" % (chain, domains[chain], len(flops), len(listed[chain]),
                                                    "-" if parity is None else parity, measured, mismatches, note))
-    print("check_scan: %d flops in %d chains, longest %d, shift simulation %.0f s" % (
-        sum(len(traced[c][0]) for c in traced), CHAINS, max(len(traced[c][0]) for c in traced), seconds))
+    print("check_scan: chain flops by clock port: %s" % ", ".join(
+        "%s %d" % (port or "none", count) for port, count in sorted(ports.items(), key=lambda item: str(item[0]))))
+    print("check_scan: %d flops in %d chains, longest %d, shift simulation %s" % (
+        sum(len(traced[c][0]) for c in traced), CHAINS, max(len(traced[c][0]) for c in traced), ", ".join(timings)))
     print("check_scan: %d of %d chains pass" % (CHAINS - failures, CHAINS))
     return 0 if failures == 0 and passed else 1
 

@@ -1,4 +1,4 @@
-// Scan shift through every chain of a stitched tce netlist, from an unknown start
+// Scan shift through the chains of one clock domain of a stitched tce netlist, from an unknown start
 `timescale 1ns/1ps
 
 module scan_shift_tb;
@@ -9,7 +9,7 @@ module scan_shift_tb;
   // Patterns run past the longest chain by this many cycles
   localparam int PATTERN_MARGIN = 64;
 
-  logic         clk = 1'b1;
+  wire          clk;
   logic         rst_n = 1'b1;
   logic [191:0] pix_tdata = 'x;
   logic [19:0]  pix_tuser = 'x;
@@ -27,7 +27,7 @@ module scan_shift_tb;
   logic         enc_tready = 1'bx;
   logic [15:0]  frame_in = 'x;
   wire  [15:0]  frame_out;
-  logic         apb_pclk = 1'b1;
+  wire          apb_pclk;
   logic         apb_presetn = 1'b1;
   logic [11:0]  apb_paddr = 'x;
   logic         apb_psel = 1'bx;
@@ -44,13 +44,20 @@ module scan_shift_tb;
 
   tce dut (.*);
 
-  // Shift mode: both clocks at 200 MHz and in phase, since no chain crosses domains. They start
-  // high, so that the first bit is applied before the first rising edge.
-  always #(HALF_NS) clk = ~clk;
-  always #(HALF_NS) apb_pclk = ~apb_pclk;
+  // Shift mode at 200 MHz on the clock named by +clock=, with the other clock held low. A flop of
+  // the held domain then keeps its unknown start, and a chain that contains one never shifts
+  // through. The shift clock starts high, so that the first bit is applied before the first
+  // rising edge.
+  logic shift_clock = 1'b1;
+  logic clk_runs = 1'b0;
+  logic pclk_runs = 1'b0;
+  assign clk = shift_clock & clk_runs;
+  assign apb_pclk = shift_clock & pclk_runs;
+  always #(HALF_NS) shift_clock = ~shift_clock;
 
   // Expected chains: bit 31 the inversion seen at scan_out, bits 30:0 the length
   logic [31:0] expected [CHAINS];
+  logic [CHAINS-1:0] judged;
   int          lengths [CHAINS];
   logic        inverted [CHAINS];
 
@@ -68,6 +75,7 @@ module scan_shift_tb;
 
   initial begin
     string expected_file;
+    string clock_name;
     int longest;
     int pattern_cycles;
     int cycles;
@@ -77,13 +85,25 @@ module scan_shift_tb;
     if (!$value$plusargs("expected=%s", expected_file)) begin
       $fatal(1, "SCAN SHIFT FAIL: no +expected=FILE");
     end
+    if (!$value$plusargs("clock=%s", clock_name)) begin
+      $fatal(1, "SCAN SHIFT FAIL: no +clock=NAME");
+    end
+    if (!$value$plusargs("chains=%h", judged) || judged == '0 || $isunknown(judged)) begin
+      $fatal(1, "SCAN SHIFT FAIL: no +chains=MASK");
+    end
+    case (clock_name)
+      "clk": clk_runs = 1'b1;
+      "apb_pclk": pclk_runs = 1'b1;
+      default: $fatal(1, "SCAN SHIFT FAIL: no clock port %s", clock_name);
+    endcase
+
     $readmemh(expected_file, expected);
     longest = 0;
     for (int c = 0; c < CHAINS; c++) begin
       if ($isunknown(expected[c])) $fatal(1, "SCAN SHIFT FAIL: chain %0d missing from %s", c, expected_file);
       lengths[c] = int'(expected[c][30:0]);
       inverted[c] = expected[c][31];
-      if (lengths[c] > longest) longest = lengths[c];
+      if (judged[c] && lengths[c] > longest) longest = lengths[c];
       measured[c] = -1;
       mismatches[c] = 0;
       first_mismatch[c] = -1;
@@ -94,12 +114,12 @@ module scan_shift_tb;
     // Shift: new bits at the falling edge, outputs read before the next rising edge
     for (int cycle = 0; cycle < cycles; cycle++) begin
       logic [CHAINS-1:0] bits;
-      @(negedge clk);
+      @(negedge shift_clock);
       if (cycle > 0) begin
         for (int c = 0; c < CHAINS; c++) begin
           if (measured[c] < 0 && !$isunknown(scan_out[c])) measured[c] = cycle;
           if (cycle >= lengths[c] && cycle - lengths[c] < pattern_cycles) begin
-            logic want = applied[cycle - lengths[c]][c] ^ inverted[c];
+            automatic logic want = applied[cycle - lengths[c]][c] ^ inverted[c];
             if (scan_out[c] !== want) begin
               if (mismatches[c] == 0) first_mismatch[c] = cycle;
               mismatches[c]++;
@@ -114,17 +134,19 @@ module scan_shift_tb;
       scan_in = bits;
     end
 
-    // One line a chain for the check script
+    // One line a judged chain for the check script
     failed = 0;
     for (int c = 0; c < CHAINS; c++) begin
-      logic passed = measured[c] == lengths[c] && mismatches[c] == 0;
+      automatic logic passed = measured[c] == lengths[c] && mismatches[c] == 0;
+      if (!judged[c]) continue;
       if (!passed) failed++;
-      $display("SCAN CHAIN %0d expected %0d measured %0d inversion %0d mismatches %0d first %0d %s",
-               c, lengths[c], measured[c], inverted[c], mismatches[c], first_mismatch[c], passed ? "pass" : "FAIL");
+      $display("SCAN CHAIN %0d clock %s expected %0d measured %0d inversion %0d mismatches %0d first %0d %s",
+               c, clock_name, lengths[c], measured[c], inverted[c], mismatches[c], first_mismatch[c],
+               passed ? "pass" : "FAIL");
     end
-    $display("SCAN SHIFT %0d cycles, %0d pattern bits a chain", cycles, pattern_cycles);
+    $display("SCAN SHIFT %0d cycles on %s, %0d pattern bits a chain", cycles, clock_name, pattern_cycles);
     if (failed != 0) begin
-      $error("SCAN SHIFT FAIL: %0d of %0d chains", failed, CHAINS);
+      $error("SCAN SHIFT FAIL: %0d of %0d chains on %s", failed, $countones(judged), clock_name);
     end else begin
       $display("SCAN SHIFT PASS");
     end
