@@ -7,7 +7,7 @@ SIM_TOOL ?= poppy
 SIM_THREADS ?= 4
 CHECK_TIMEOUT ?= 900
 
-.PHONY: check-reset check-reset-final check-reset-bad check-scan check-scan-bad check-views check-views-bad check-targets check-targets-bad
+.PHONY: check-reset check-reset-final check-reset-bad check-scan check-scan-bad check-scan-domain-bad check-views check-views-bad check-targets check-targets-bad
 
 # Kit cell models
 # The kit models its cells in RVT only. The netlists use LVT and SLVT, whose function is the same,
@@ -67,7 +67,8 @@ check-reset-bad: $(BUILD)/synth/tce.v $(CHECKS)/cells/cells.v
 	awk '$$1 == "pix_tready" && $$3 > 0' $(CHECKS)/reset/rtl_bad.log $(CHECKS)/reset/netlist_bad.log | wc -l | grep -qx 2
 	@echo "check-reset-bad: both bad inputs fail on pix_tready, as they must"
 
-# Scan shift check on the stitched layout, DEF or netlist, and the chain list of the clock tree stage, which orders the chains by leaf
+# Scan shift check on the stitched layout, DEF or netlist, and the chain list of the clock tree stage, which orders the chains by leaf.
+# The bench shifts once for each clock of the list, with the other clock held.
 SCAN_DESIGN ?= $(FINAL_NETLIST)
 SCAN_CHAINS ?= $(BUILD)/clock_tree/scan_chains.txt
 SCAN_SIMULATOR = $(SIM_NETLIST) --top scan_shift_tb
@@ -87,6 +88,23 @@ check-scan-bad: $(SCAN_DESIGN) $(CHECKS)/cells/cells.v
 	if [ $$status -eq 1 ] && grep -q '^ *3 .* FAIL' $(SCAN_BAD)/check.log && grep -q '15 of 16 chains pass' $(SCAN_BAD)/check.log; \
 	then echo "check-scan-bad: the cut chain fails, as it must"; \
 	else echo "check-scan-bad: the check ended with $$status on a cut chain"; exit 1; fi
+
+# Bad input: a clk flop of chain 5 moved into chain 0 after an apb_pclk flop, with chain 5 closed
+# and the chain list rewritten to match. Chain 0 must fail on both the clock trace and its shift
+# with apb_pclk alone, and every other chain must pass.
+SCAN_DOMAIN_BAD := $(CHECKS)/scan_domain_bad
+
+check-scan-domain-bad: $(SCAN_DESIGN) $(CHECKS)/cells/cells.v
+	rm -rf $(SCAN_DOMAIN_BAD) && mkdir -p $(SCAN_DOMAIN_BAD)
+	python3 tests/cases/scan_cross_domain.py $(SCAN_DESIGN) $(SCAN_CHAINS) 5 0 \
+	    $(SCAN_DOMAIN_BAD)/crossed$(suffix $(SCAN_DESIGN)) $(SCAN_DOMAIN_BAD)/scan_chains.txt
+	@python3 scripts/check_scan.py --design $(SCAN_DOMAIN_BAD)/crossed$(suffix $(SCAN_DESIGN)) \
+	    --chains $(SCAN_DOMAIN_BAD)/scan_chains.txt --out $(SCAN_DOMAIN_BAD) --simulator '$(SCAN_SIMULATOR)' \
+	    > $(SCAN_DOMAIN_BAD)/check.log; status=$$?; cat $(SCAN_DOMAIN_BAD)/check.log; \
+	if [ $$status -eq 1 ] && grep -q '^ *0 apb_pclk .* FAIL clock domain: .* clocked from clk, listed apb_pclk; shift on apb_pclk alone' \
+	        $(SCAN_DOMAIN_BAD)/check.log && grep -q '15 of 16 chains pass' $(SCAN_DOMAIN_BAD)/check.log; \
+	then echo "check-scan-domain-bad: chain 0 fails on the clk flop, as it must"; \
+	else echo "check-scan-domain-bad: the check ended with $$status on a chain that crosses clocks"; exit 1; fi
 
 # Timing views against flat timing of the layout with its parasitics, one corner a session
 VIEW_DIR ?= $(BUILD)/views
