@@ -372,7 +372,7 @@ ci: ci-flow
 
 # The hand-off SDC is loaded in the functional mode at SS and FF and in the shift mode at SS.
 ci-flow: eco check-reports check-reports-bad equiv-routed early check-floorplan check-floorplan-bad \
-	check-clock check-clock-bad check-reset check-reset-bad check-scan check-scan-bad model-check \
+	check-clock check-clock-bad check-reset check-reset-bad check-scan check-scan-bad check-scan-domain-bad model-check \
 	check-lef check-lef-bad check-pitch-bad check-handoff-sdc-func_ss check-handoff-sdc-func_ff \
 	check-handoff-sdc-shift_ss check-handoff-sdc-bad worst-paths-bad
 
