@@ -226,6 +226,12 @@ sign-off timed the shift at 200 MHz with +472 ps of setup slack at SS and
 +3.3 ps of hold slack at FF. Capture was not simulated, and no test patterns
 or fault coverage have been produced.
 
+The scan check holds each chain to its clock domain in two ways. It traces
+the clock pin of every chain flop back through clock buffers, inverters and
+clock gates to a clock port, which must be the chain's clock in the listing.
+It also shifts each chain with only its own clock running and the other
+held low, so a flop of the other domain stops the chain.
+
 RAM views
 ---------
 
