@@ -18,7 +18,7 @@ Port                Dir   Width  Function
 ==================  ====  =====  ==========================================
 ``clk``             in    1      core clock, 673.4 ps
 ``rst_n``           in    1      core reset, active low, asynchronous
-``pix_tdata``       in    192    4:2:0 block (doc/spec.rst, Pixels)
+``pix_tdata``       in    192    4:2:0 block, as in the specification
 ``pix_tuser``       in    20     block tag
 ``pix_tlast``       in    1      last block of the frame
 ``pix_tvalid``      in    1
