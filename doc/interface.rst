@@ -61,45 +61,66 @@ Registers
 
 APB3 with wait states: the access ends in the cycle where ``apb_psel``,
 ``apb_penable`` and ``apb_pready`` are high. Settings registers and ``APPLY``
-answer without wait states. ``STATUS`` lives in the core and answers after a
-handshake, a few ``apb_pclk`` cycles later.
+answer without wait states. ``STATUS``, ``FRAME_REUSED`` and
+``FRAME_SEARCHED`` live in the core. An access to ``STATUS`` and a read of
+either frame statistics register answer after a handshake, a few
+``apb_pclk`` cycles later. The frame statistics registers exist from release
+1.1.
 
-=======  ===========  ======  =============================================
-Offset   Name         Access  Fields
-=======  ===========  ======  =============================================
-0x000    ID           RO      0x5443_4501
-0x004    CTRL         RW      0 codec (0 ETC2, 1 ASTC), 1 history present,
-                              2 reuse enable
-0x008    THRESHOLD    RW      21:0 reuse threshold
-0x010    COEF_RY      RW      12:0 kRY, two's complement
-0x014    COEF_RU      RW      12:0 kRU
-0x018    COEF_RV      RW      12:0 kRV
-0x01C    COEF_GY      RW      12:0 kGY
-0x020    COEF_GU      RW      12:0 kGU
-0x024    COEF_GV      RW      12:0 kGV
-0x028    COEF_BY      RW      12:0 kBY
-0x02C    COEF_BU      RW      12:0 kBU
-0x030    COEF_BV      RW      12:0 kBV
-0x040    APPLY        RW      0 write 1 to request an apply; reads 1 while
-                              the apply is pending or the core is copying
-0x044    STATUS       RO/W1C  0 history ended early, 1 history ended late
-                              (sticky, write 1 to clear), 8 a frame is open
-                              (read only)
-=======  ===========  ======  =============================================
+=======  ==============  ======  =============================================
+Offset   Name            Access  Fields
+=======  ==============  ======  =============================================
+0x000    ID              RO      0x5443_4501
+0x004    CTRL            RW      0 codec (0 ETC2, 1 ASTC), 1 history present,
+                                 2 reuse enable
+0x008    THRESHOLD       RW      21:0 reuse threshold
+0x010    COEF_RY         RW      12:0 kRY, two's complement
+0x014    COEF_RU         RW      12:0 kRU
+0x018    COEF_RV         RW      12:0 kRV
+0x01C    COEF_GY         RW      12:0 kGY
+0x020    COEF_GU         RW      12:0 kGU
+0x024    COEF_GV         RW      12:0 kGV
+0x028    COEF_BY         RW      12:0 kBY
+0x02C    COEF_BU         RW      12:0 kBU
+0x030    COEF_BV         RW      12:0 kBV
+0x040    APPLY           RW      0 write 1 to request an apply; reads 1 while
+                                 the apply is pending or the core is copying
+0x044    STATUS          RO/W1C  0 history ended early, 1 history ended late
+                                 (sticky, write 1 to clear), 8 a frame is open
+                                 (read only)
+0x048    FRAME_REUSED    RO      20:0 blocks of the last closed frame that
+                                 passed the reuse test, 31:24 frame number
+0x04C    FRAME_SEARCHED  RO      20:0 blocks of the last closed frame that
+                                 went to the search queue, 31:24 frame number
+=======  ==============  ======  =============================================
 
 Reset values: ``CTRL`` 0, ``THRESHOLD`` 0, ``APPLY`` 0, the coefficients the
 BT.709 matrix of the specification (1192, 0, 1836, 1192, -218, -546, 1192,
-2163, 0, read back as 13-bit fields), ``STATUS`` 0. Unused bits read 0 and
-ignore writes. CTRL, THRESHOLD and the coefficients are the settings
-registers.
+2163, 0, read back as 13-bit fields), ``STATUS`` 0, ``FRAME_REUSED`` and
+``FRAME_SEARCHED`` 0. A core reset clears both frame statistics registers,
+frame number included, and an APB reset leaves them as they are. Unused bits
+read 0 and ignore writes. CTRL, THRESHOLD and the coefficients are the
+settings registers.
+
+A frame closes at the ``clk`` edge at which ``STATUS`` bit 8 falls, once its
+last block has left on egress. At that edge both counts of the closing frame
+become readable, and the frame number steps by one (from 255 to 0 at the
+wrap). While a frame is open, both registers return the previous frame's
+values. Each count stops at 0x1F_FFFF instead of wrapping. A read returns
+one register as the core held it at a single ``clk`` edge, so its count and
+frame number always belong to one frame. Software reads both registers and
+takes them as one frame's pair only when their frame numbers agree, and
+otherwise reads both again.
 
 Every access ends with ``apb_pslverr`` set, and a write changes nothing, in
 these cases:
 
 * a write to a settings register while ``APPLY`` reads 1,
-* a write to ``ID``,
+* a write to ``ID``, ``FRAME_REUSED`` or ``FRAME_SEARCHED`` (the write ends
+  at once and starts no handshake),
 * an access to an offset not in the table (reads return 0),
-* an access to ``STATUS`` while the core is in reset (reads return 0).
+* an access to ``STATUS``, or a read of ``FRAME_REUSED`` or
+  ``FRAME_SEARCHED``, while the core is in reset (reads return 0).
 
 Where requests meet
 -------------------
