@@ -125,51 +125,58 @@ these cases:
 Where requests meet
 -------------------
 
-===============================================  ===========================
-Case                                             Outcome
-===============================================  ===========================
-History bank write and head refill need the      the refill goes first, and
-same bank in one cycle                           ``hist_tready`` is low for
-                                                 that cycle
-A reuse result and a search result are ready     the reuse result leaves
-in the same cycle                                first
-``enc_tready`` low with results waiting          results wait in their
-                                                 buffers; ingress stops when
-                                                 no reuse entry or queue slot
-                                                 can be reserved, search
-                                                 stops when no search entry
-                                                 can be reserved
-A queue slot is returned by a reuse pass and by  both return in the same
-a queue read in one cycle, while a block is      cycle; the counter moves by
-accepted                                         +2 - 1
-Settings write while ``APPLY`` reads 1           refused with
-                                                 ``apb_pslverr``, no change
-``APPLY`` written while a frame is open          waits until the frame has
-                                                 drained, then governs the
-                                                 next frame
-``APPLY`` written and acknowledged before a      governs that frame
-frame's first beat
-``APPLY`` written while no frame is open, and    order free: the apply
-the first beat of the next frame presented in    governs the frame if the
-the same cycles                                  core saw it before it
-                                                 accepted the first beat,
-                                                 else the frame after;
-                                                 software waits for
-                                                 ``APPLY`` to read 0
-APB reset during a settings copy                 the copy completes with the
-                                                 snapshot taken before the
-                                                 reset, or is taken again
-                                                 after it; never torn
-Core reset during a settings copy                the copy is abandoned; a
-                                                 new one runs at release
-Write 1 to a ``STATUS`` bit in the cycle its     the bit stays set
-error is raised
-``STATUS`` access during a core reset            ends at once with
-                                                 ``apb_pslverr``
-Blocks of one frame                              may leave in any order;
-                                                 ``enc_tlast`` marks the last
-                                                 to leave
-===============================================  ===========================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - Outcome
+   * - History bank write and head refill need the same bank in one cycle
+     - the refill goes first, and ``hist_tready`` is low for that cycle
+   * - A reuse result and a search result are ready in the same cycle
+     - the reuse result leaves first
+   * - ``enc_tready`` low with results waiting
+     - results wait in their buffers; ingress stops when no reuse entry or
+       queue slot can be reserved, search stops when no search entry can be
+       reserved
+   * - A queue slot is returned by a reuse pass and by a queue read in one
+       cycle, while a block is accepted
+     - both return in the same cycle; the counter moves by +2 - 1
+   * - Settings write while ``APPLY`` reads 1
+     - refused with ``apb_pslverr``, no change
+   * - ``APPLY`` written while a frame is open
+     - waits until the frame has drained, then governs the next frame
+   * - ``APPLY`` written and acknowledged before a frame's first beat
+     - governs that frame
+   * - ``APPLY`` written while no frame is open, and the first beat of the
+       next frame presented in the same cycles
+     - order free: the apply governs the frame if the core saw it before it
+       accepted the first beat, else the frame after; software waits for
+       ``APPLY`` to read 0
+   * - APB reset during a settings copy
+     - the copy completes with the snapshot taken before the reset, or is
+       taken again after it; never torn
+   * - Core reset during a settings copy
+     - the copy is abandoned; a new one runs at release
+   * - Write 1 to a ``STATUS`` bit in the cycle its error is raised
+     - the bit stays set
+   * - ``STATUS`` access, or frame statistics read, during a core reset
+     - ends at once with ``apb_pslverr``
+   * - ``FRAME_REUSED`` or ``FRAME_SEARCHED`` read whose handshake the core
+       answers at the edge at which a frame closes
+     - the register reads either the previous frame's count with its number
+       or the closed frame's count with its number, never a count of one
+       frame with the number of the other
+   * - A frame closes between the reads of ``FRAME_REUSED`` and
+       ``FRAME_SEARCHED``
+     - the two frame numbers differ, and software reads both again until
+       they agree
+   * - Write to ``FRAME_REUSED`` or ``FRAME_SEARCHED`` (any data, all ones
+       included) while a history error is pending
+     - ends at once with ``apb_pslverr`` and starts no handshake, so no
+       ``STATUS`` bit changes and the pending error still reads 1
+   * - Blocks of one frame
+     - may leave in any order; ``enc_tlast`` marks the last to leave
 
 Integration rules
 -----------------
