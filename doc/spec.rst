@@ -369,6 +369,69 @@ hold the history stream back until pixels are accepted, because a block waits
 for its record. A frame without a history stream consumes no records.
 
 
+Frame statistics
+----------------
+
+Two read-only registers, ``FRAME_REUSED`` and ``FRAME_SEARCHED``, give the
+number of blocks of the last closed frame that left through the reuse test
+and the number that went to the search queue. Both carry the frame's number
+in bits 31:24. They exist from release 1.1.
+
+Every block gets exactly one reuse decision, whether reuse is active or not,
+and a block that does not pass goes to the search queue. The counts are taken
+from a registered copy of the decision register at the output of
+``tce_reuse`` (``dec_valid`` and ``dec_pass``), in ``tce_frame_stats``.
+Nothing is added inside ``tce_reuse``, whose refit holds five of the ten
+worst setup paths of release 1.0, so none of its timing paths change.
+
+The counts run in two 21-bit registers. A frame closes when its last block
+has left on egress, at the ``clk`` edge at which ``frame_open`` (``STATUS``
+bit 8) falls. At that edge the running counts move to the held pair, the
+frame number steps by one and the running counts clear. A decision whose copy
+is registered in the closing cycle still counts for the closing frame. A
+block's decision comes several cycles before the block can leave, so the
+held pair has every block of the frame, and the frame barrier keeps the next
+frame's first block out until the close. While a frame is open, reads return
+the previous frame's pair, also while its last blocks wait on a low
+``enc_tready`` or drain from the search queue.
+
+A 3840 x 2160 frame has 518,400 blocks, well inside 21 bits. The tag is
+opaque, though, and no rule bounds the number of blocks between two
+``pix_tlast``, so each count saturates at all ones (2,097,151) instead of
+wrapping. A count at all ones is a lower bound, and the sum of the two counts
+is then no longer the frame's size.
+
+The frame number is 8 bits and wraps from 255 to 0, so it is the number of
+frames closed since the last core reset, modulo 256. Until the first frame
+after a core reset closes, both registers read 0. No closed frame reads 0 in
+both counts, because a frame has at least one block.
+
+The held pair and the frame number cross to ``apb_pclk`` in the register
+that already carries the ``STATUS`` bits, ``status_data`` in ``tce_regs``,
+which is widened to 53 bits. The core loads it when it answers the
+``STATUS`` handshake, and a read of either statistics register runs that
+handshake with nothing to clear. The APB side picks the field by the
+accessed word. Nothing new crosses the clock boundary, so the crossing list
+and the constraints are those of release 1.0. A write to either register
+ends at once with ``apb_pslverr`` and starts no handshake. Under the rules of
+``STATUS`` it would load the clear bits, and a write of all ones meant to
+clear the statistics would clear the sticky history errors instead.
+
+Each register is loaded at one ``clk`` edge, so its count and its frame
+number always belong to the same frame. The two registers take two
+handshakes, however, and a frame can close between them. Software therefore
+reads both, takes them as one frame's pair only when the two frame numbers
+agree, and otherwise reads both again. For example, ``FRAME_REUSED`` reads
+0x2B07_5300 (frame 43, 480,000 blocks reused), and a frame closes before
+``FRAME_SEARCHED`` reads 0x2C00_0400 (frame 44, 1,024 blocks searched). The
+numbers differ, so software reads both again and gets 0x2C07_E500 and
+0x2C00_0400: frame 44, a 3840 x 2160 frame, had 517,376 blocks reused and
+1,024 searched.
+
+The rule needs the two reads less than 256 frames apart. A frame lasts at
+least the 19 cycles of the reuse path and its close, so 256 frames take at
+least 3.4 us, and a 3840 x 2160 frame alone lasts milliseconds.
+
 Resets
 ------
 
@@ -388,13 +451,15 @@ banks are emptied. While it lasts ``pix_tready``, ``hist_tready`` and
 ``enc_tvalid`` are low. ``rst_n`` is the reset of both ends of the pixel,
 history and egress streams: the media engine's stream sources drop their
 valid during it, and afterwards start both streams at a frame boundary. The
-APB registers keep their values. An APB access to a core-side register
-(``STATUS``) completes at once with ``apb_pslverr`` set. At reset release the
+APB registers keep their values, and the frame statistics and the frame
+number are cleared. An access to ``STATUS`` and a read of a frame statistics
+register complete at once with ``apb_pslverr`` set. At reset release the
 core copies the settings through the handshake before ``pix_tready`` first
 rises, and the first frame after the reset runs with reuse inactive.
 
 **APB reset alone.** The APB registers return to their reset values and a
-pending apply is dropped. The core keeps the settings it is using. A copy in
+pending apply is dropped. The core keeps the settings it is using and the
+frame statistics. A copy in
 progress is not torn (see Settings handshake).
 
 The frame sideband register has no reset, so neighbouring instances chain
@@ -430,10 +495,13 @@ Module                  Function
 ``tce_search``          lane sequencing, candidate error sums, winner
 ``tce_pack``            ETC2 or ASTC block and history record
 ``tce_egress``          result buffers, arbitration, packing, ``enc_`` stream
-``tce_regs``            APB registers, settings handshake, ``STATUS``
+``tce_regs``            APB registers, settings handshake, ``STATUS`` and
+                        frame statistics registers
+``tce_frame_stats``     registered copy of the reuse decision, running and
+                        held counts, frame number
 ``tce_frame_reg``       sideband register
-``tce_sram_1p``,        RAM wrappers
-``tce_sram_2p``
+``tce_sram_1p``         history bank RAM wrapper
+``tce_sram_2p``         queue RAM wrapper
 ``tce_clock_gate``      ICG wrapper (``ICGx1_ASAP7_75t_L``)
 ``tce_sync``            two-flop synchronizer
 ``tce_reset_sync``      reset synchronizer with scan bypass
