@@ -1,12 +1,16 @@
 Design review
 =============
 
-The plan was reviewed before any design work by readers who had no part in it.
-They worked concrete cases through it and reported only faults they could show,
-each with its failing case. A second reading of the control design added DR-12
-to DR-15. Every finding was accepted, and the specification and the RTL carry
-its fix. The runs named below are runs of the testbench (``tb/``), and the
-figures come from its workload run.
+The plan was read before any design work by working concrete cases through
+it, and a fault was kept only where a failing case showed it. A second
+reading of the control design added DR-12 to DR-15. The frame statistics
+change of release 1.1 was given the same reading, which added DR-16 to DR-20.
+Every finding was accepted. The specification and the RTL carry the fixes of
+DR-1 to DR-15, and the documents and the RTL of release 1.1 those of DR-16,
+DR-17, DR-19 and DR-20. The fix of DR-18 belongs to the layout ECO of release
+1.1, which is not built yet, and the runs and checks named for DR-16 to DR-20
+have not yet been run on release 1.1. The runs named below are runs of the
+testbench (``tb/``), and the figures come from its workload run.
 
 .. list-table::
    :header-rows: 1
@@ -161,3 +165,80 @@ figures come from its workload run.
        boundary.
      - ``reset_core``: the reset lands with both sources holding a beat, and
        the next frame is offered in the first cycle after release.
+   * - DR-16
+     - The plan captured the counts at the frame's last reuse decision. With
+       ``enc_tready`` held low, or with up to 128 queued blocks still to
+       drain, a read while ``STATUS`` bit 8 still reads 1 returns the counts
+       of the open frame. Capturing there also needs the decision's last
+       flag, which release 1.0 leaves unconnected at ``u_reuse``, and
+       ``u_reuse`` holds five of the ten worst setup paths of release 1.0.
+     - high
+     - The counts run from a registered copy of ``dec_valid`` and
+       ``dec_pass`` outside ``u_reuse``, which gets no new logic. The running
+       pair moves to the held pair when the frame's last block has left on
+       egress, at the edge where ``STATUS`` bit 8 falls.
+     - The frame statistics runs of the release 1.1 testbench: reads while
+       the last blocks drain under back-pressure return the previous
+       frame's pair. A read whose handshake samples the core in the closing
+       cycle has its row in the interface specification (Where requests
+       meet) and its own case.
+   * - DR-17
+     - Two short frames back to back close between the two handshaked
+       reads, so ``FRAME_REUSED`` of frame N is paired with
+       ``FRAME_SEARCHED`` of frame N + 1, and their sum is not the number of
+       blocks of either frame.
+     - medium
+     - Both registers carry an 8-bit frame number in bits 31:24. Software
+       takes the pair only when the two numbers agree, and reads both again
+       otherwise.
+     - A frame statistics case of the release 1.1 testbench in which a frame
+       closes between the two reads: the numbers differ, and the repeated
+       pair agrees with the model.
+   * - DR-18
+     - The plan's ECO chose the clock leaf and the scan chain of each new
+       ``clk`` flop by distance. The flops sit among the APB registers,
+       where the nearest leaf is the ungated ``apb_pclk`` net and the
+       nearest chain is chain 0, which holds ``apb_pclk`` flops only.
+       Equivalence then fails on the new register's clock, or a chain
+       crosses domains, which the shift simulation could not see because it
+       toggled both clocks together. Insertion at the nearest chain position
+       also breaks the chains' order by leaf and adds shift hold paths
+       against a hold margin of +3.3 ps.
+     - high
+     - Each new flop takes its leaf from its own clock and its chain from
+       its own domain, and is inserted next to a chain flop on the same
+       leaf. A new chain listing is handed off.
+     - The scan shift check with each chain clocked by its own domain alone,
+       and its bad input (a ``clk`` flop moved into chain 0), which must
+       fail. Equivalence and sign-off ``slack`` on the ECO layout.
+   * - DR-19
+     - The constraints bound only ``status_data``, ``snapshot`` and
+       ``status_clear`` between the clocks and declare no clock groups. A
+       new holding register, or a select from the APB side into the core,
+       is then timed as a synchronous path between edges of 673.4 ps and
+       5 ns and fails slack, and the crossing check finds a crossing that is
+       not listed.
+     - high
+     - The held pair and the frame number widen ``u_regs.status_data`` to 53
+       bits, loaded when the core answers the ``STATUS`` handshake, and the
+       APB side picks the field by the accessed word. The constraints and
+       the crossing list stay as they were.
+     - Sign-off ``crossings``, ``constrained`` and ``slack`` on the ECO
+       layout with the constraints of release 1.0.
+   * - DR-20
+     - A write to ``FRAME_REUSED`` or ``FRAME_SEARCHED`` under the rules of
+       ``STATUS`` loads ``status_clear``, so writing all ones to clear the
+       statistics clears the sticky history error bits, and the write ends
+       without an error.
+     - medium
+     - A write to either register ends at once with ``apb_pslverr``, changes
+       nothing and starts no handshake.
+     - A frame statistics case of the release 1.1 testbench writes all ones
+       to each register, sees ``apb_pslverr``, and reads a pending history
+       error as 1 afterwards.
+
+The same reading found that the tag is opaque and that no rule bounds the
+length of a frame, so the frame statistics counts saturate at all ones
+instead of wrapping (specification, Frame statistics). Saturation takes
+2,097,151 blocks in one frame, about 17 million cycles at one block per 8
+cycles, and has to be reached by a run or proved. Neither has been done.
