@@ -399,7 +399,7 @@ A 3840 x 2160 frame has 518,400 blocks, well inside 21 bits. The tag is
 opaque, though, and no rule bounds the number of blocks between two
 ``pix_tlast``, so each count saturates at all ones (2,097,151) instead of
 wrapping. A count at all ones is a lower bound, and the sum of the two counts
-is then no longer the frame's size.
+is then no longer the number of blocks in the frame.
 
 The frame number is 8 bits and wraps from 255 to 0, so it is the number of
 frames closed since the last core reset, modulo 256. Until the first frame
@@ -411,7 +411,7 @@ that already carries the ``STATUS`` bits, ``status_data`` in ``tce_regs``,
 which is widened to 53 bits. The core loads it when it answers the
 ``STATUS`` handshake, and a read of either statistics register runs that
 handshake with nothing to clear. The APB side picks the field by the
-accessed word. Nothing new crosses the clock boundary, so the crossing list
+accessed word. No new register crosses between the clocks, so the crossing list
 and the constraints are those of release 1.0. A write to either register
 ends at once with ``apb_pslverr`` and starts no handshake. Under the rules of
 ``STATUS`` it would load the clear bits, and a write of all ones meant to
