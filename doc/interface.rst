@@ -18,7 +18,7 @@ Port                Dir   Width  Function
 ==================  ====  =====  ==========================================
 ``clk``             in    1      core clock, 673.4 ps
 ``rst_n``           in    1      core reset, active low, asynchronous
-``pix_tdata``       in    192    4:2:0 block (doc/spec.rst, Pixels)
+``pix_tdata``       in    192    4:2:0 block, as in the specification
 ``pix_tuser``       in    20     block tag
 ``pix_tlast``       in    1      last block of the frame
 ``pix_tvalid``      in    1
@@ -61,94 +61,122 @@ Registers
 
 APB3 with wait states: the access ends in the cycle where ``apb_psel``,
 ``apb_penable`` and ``apb_pready`` are high. Settings registers and ``APPLY``
-answer without wait states. ``STATUS`` lives in the core and answers after a
-handshake, a few ``apb_pclk`` cycles later.
+answer without wait states. ``STATUS``, ``FRAME_REUSED`` and
+``FRAME_SEARCHED`` live in the core. An access to ``STATUS`` and a read of
+either frame statistics register answer after a handshake, a few
+``apb_pclk`` cycles later. The frame statistics registers exist from release
+1.1.
 
-=======  ===========  ======  =============================================
-Offset   Name         Access  Fields
-=======  ===========  ======  =============================================
-0x000    ID           RO      0x5443_4501
-0x004    CTRL         RW      0 codec (0 ETC2, 1 ASTC), 1 history present,
-                              2 reuse enable
-0x008    THRESHOLD    RW      21:0 reuse threshold
-0x010    COEF_RY      RW      12:0 kRY, two's complement
-0x014    COEF_RU      RW      12:0 kRU
-0x018    COEF_RV      RW      12:0 kRV
-0x01C    COEF_GY      RW      12:0 kGY
-0x020    COEF_GU      RW      12:0 kGU
-0x024    COEF_GV      RW      12:0 kGV
-0x028    COEF_BY      RW      12:0 kBY
-0x02C    COEF_BU      RW      12:0 kBU
-0x030    COEF_BV      RW      12:0 kBV
-0x040    APPLY        RW      0 write 1 to request an apply; reads 1 while
-                              the apply is pending or the core is copying
-0x044    STATUS       RO/W1C  0 history ended early, 1 history ended late
-                              (sticky, write 1 to clear), 8 a frame is open
-                              (read only)
-=======  ===========  ======  =============================================
+=======  ==============  ======  =============================================
+Offset   Name            Access  Fields
+=======  ==============  ======  =============================================
+0x000    ID              RO      0x5443_4501
+0x004    CTRL            RW      0 codec (0 ETC2, 1 ASTC), 1 history present,
+                                 2 reuse enable
+0x008    THRESHOLD       RW      21:0 reuse threshold
+0x010    COEF_RY         RW      12:0 kRY, two's complement
+0x014    COEF_RU         RW      12:0 kRU
+0x018    COEF_RV         RW      12:0 kRV
+0x01C    COEF_GY         RW      12:0 kGY
+0x020    COEF_GU         RW      12:0 kGU
+0x024    COEF_GV         RW      12:0 kGV
+0x028    COEF_BY         RW      12:0 kBY
+0x02C    COEF_BU         RW      12:0 kBU
+0x030    COEF_BV         RW      12:0 kBV
+0x040    APPLY           RW      0 write 1 to request an apply; reads 1 while
+                                 the apply is pending or the core is copying
+0x044    STATUS          RO/W1C  0 history ended early, 1 history ended late
+                                 (sticky, write 1 to clear), 8 a frame is open
+                                 (read only)
+0x048    FRAME_REUSED    RO      20:0 blocks of the last closed frame that
+                                 passed the reuse test, 31:24 frame number
+0x04C    FRAME_SEARCHED  RO      20:0 blocks of the last closed frame that
+                                 went to the search queue, 31:24 frame number
+=======  ==============  ======  =============================================
 
 Reset values: ``CTRL`` 0, ``THRESHOLD`` 0, ``APPLY`` 0, the coefficients the
 BT.709 matrix of the specification (1192, 0, 1836, 1192, -218, -546, 1192,
-2163, 0, read back as 13-bit fields), ``STATUS`` 0. Unused bits read 0 and
-ignore writes. CTRL, THRESHOLD and the coefficients are the settings
-registers.
+2163, 0, read back as 13-bit fields), ``STATUS`` 0, ``FRAME_REUSED`` and
+``FRAME_SEARCHED`` 0. A core reset clears both frame statistics registers,
+frame number included, and an APB reset leaves them as they are. Unused bits
+read 0 and ignore writes. CTRL, THRESHOLD and the coefficients are the
+settings registers.
+
+A frame closes at the ``clk`` edge at which ``STATUS`` bit 8 falls, once its
+last block has left on egress. At that edge both counts of the closing frame
+become readable, and the frame number steps by one (from 255 to 0 at the
+wrap). While a frame is open, both registers return the previous frame's
+values. Each count stops at 0x1F_FFFF instead of wrapping. A read returns
+one register as the core held it at a single ``clk`` edge, so its count and
+frame number always belong to one frame. Software reads both registers and
+takes them as one frame's pair only when their frame numbers agree, and
+otherwise reads both again.
 
 Every access ends with ``apb_pslverr`` set, and a write changes nothing, in
 these cases:
 
 * a write to a settings register while ``APPLY`` reads 1,
-* a write to ``ID``,
+* a write to ``ID``, ``FRAME_REUSED`` or ``FRAME_SEARCHED`` (the write ends
+  at once and starts no handshake),
 * an access to an offset not in the table (reads return 0),
-* an access to ``STATUS`` while the core is in reset (reads return 0).
+* an access to ``STATUS``, or a read of ``FRAME_REUSED`` or
+  ``FRAME_SEARCHED``, while the core is in reset (reads return 0).
 
 Where requests meet
 -------------------
 
-===============================================  ===========================
-Case                                             Outcome
-===============================================  ===========================
-History bank write and head refill need the      the refill goes first, and
-same bank in one cycle                           ``hist_tready`` is low for
-                                                 that cycle
-A reuse result and a search result are ready     the reuse result leaves
-in the same cycle                                first
-``enc_tready`` low with results waiting          results wait in their
-                                                 buffers; ingress stops when
-                                                 no reuse entry or queue slot
-                                                 can be reserved, search
-                                                 stops when no search entry
-                                                 can be reserved
-A queue slot is returned by a reuse pass and by  both return in the same
-a queue read in one cycle, while a block is      cycle; the counter moves by
-accepted                                         +2 - 1
-Settings write while ``APPLY`` reads 1           refused with
-                                                 ``apb_pslverr``, no change
-``APPLY`` written while a frame is open          waits until the frame has
-                                                 drained, then governs the
-                                                 next frame
-``APPLY`` written and acknowledged before a      governs that frame
-frame's first beat
-``APPLY`` written while no frame is open, and    order free: the apply
-the first beat of the next frame presented in    governs the frame if the
-the same cycles                                  core saw it before it
-                                                 accepted the first beat,
-                                                 else the frame after;
-                                                 software waits for
-                                                 ``APPLY`` to read 0
-APB reset during a settings copy                 the copy completes with the
-                                                 snapshot taken before the
-                                                 reset, or is taken again
-                                                 after it; never torn
-Core reset during a settings copy                the copy is abandoned; a
-                                                 new one runs at release
-Write 1 to a ``STATUS`` bit in the cycle its     the bit stays set
-error is raised
-``STATUS`` access during a core reset            ends at once with
-                                                 ``apb_pslverr``
-Blocks of one frame                              may leave in any order;
-                                                 ``enc_tlast`` marks the last
-                                                 to leave
-===============================================  ===========================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - Outcome
+   * - History bank write and head refill need the same bank in one cycle
+     - the refill goes first, and ``hist_tready`` is low for that cycle
+   * - A reuse result and a search result are ready in the same cycle
+     - the reuse result leaves first
+   * - ``enc_tready`` low with results waiting
+     - results wait in their buffers; ingress stops when no reuse entry or
+       queue slot can be reserved, search stops when no search entry can be
+       reserved
+   * - A queue slot is returned by a reuse pass and by a queue read in one
+       cycle, while a block is accepted
+     - both return in the same cycle; the counter moves by +2 - 1
+   * - Settings write while ``APPLY`` reads 1
+     - refused with ``apb_pslverr``, no change
+   * - ``APPLY`` written while a frame is open
+     - waits until the frame has drained, then governs the next frame
+   * - ``APPLY`` written and acknowledged before a frame's first beat
+     - governs that frame
+   * - ``APPLY`` written while no frame is open, and the first beat of the
+       next frame presented in the same cycles
+     - order free: the apply governs the frame if the core saw it before it
+       accepted the first beat, else the frame after; software waits for
+       ``APPLY`` to read 0
+   * - APB reset during a settings copy
+     - the copy completes with the snapshot taken before the reset, or is
+       taken again after it; never torn
+   * - Core reset during a settings copy
+     - the copy is abandoned; a new one runs at release
+   * - Write 1 to a ``STATUS`` bit in the cycle its error is raised
+     - the bit stays set
+   * - ``STATUS`` access, or frame statistics read, during a core reset
+     - ends at once with ``apb_pslverr``
+   * - ``FRAME_REUSED`` or ``FRAME_SEARCHED`` read whose handshake the core
+       answers at the edge at which a frame closes
+     - the register reads either the previous frame's count with its number
+       or the closed frame's count with its number, never a count of one
+       frame with the number of the other
+   * - A frame closes between the reads of ``FRAME_REUSED`` and
+       ``FRAME_SEARCHED``
+     - the two frame numbers differ, and software reads both again until
+       they agree
+   * - Write to ``FRAME_REUSED`` or ``FRAME_SEARCHED`` (any data, all ones
+       included) while a history error is pending
+     - ends at once with ``apb_pslverr`` and starts no handshake, so no
+       ``STATUS`` bit changes and the pending error still reads 1
+   * - Blocks of one frame
+     - may leave in any order; ``enc_tlast`` marks the last to leave
 
 Integration rules
 -----------------
