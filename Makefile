@@ -269,8 +269,10 @@ check-handoff-sdc-bad: $(VIEWS)/tce_func_ss.sdc
 WORST_PATHS_RUN = python3 scripts/worst_paths.py --libs "$(call liberty_at,SS)" --netlist $(VIEWS)/tce.v \
     --spef $(VIEWS)/tce.spef --count 10
 
+WORST_PATHS_AGAINST ?=
+
 worst-paths: $(VIEWS)/tce_func_ss.sdc
-	@$(WORST_PATHS_RUN) --sdc $< --out $(CHECKS)/worst_paths
+	@$(WORST_PATHS_RUN) --sdc $< $(if $(WORST_PATHS_AGAINST),--against $(WORST_PATHS_AGAINST)) --out $(CHECKS)/worst_paths
 
 # Bad input: the same file with the clock 20 ps shorter, which the worst paths cannot meet.
 WORST_BAD := $(CHECKS)/worst_paths_bad
@@ -285,7 +287,8 @@ worst-paths-bad: $(VIEWS)/tce_func_ss.sdc
 	then echo "worst-paths-bad: the shortened clock fails, as it must"; \
 	else echo "worst-paths-bad: the list ended with $$status on a clock it cannot meet"; exit 1; fi
 
-flow: eco picture routed-picture check-floorplan check-clock
+FLOW_TARGETS ?= eco picture routed-picture check-floorplan check-clock
+flow: $(FLOW_TARGETS)
 
 # Layout pictures, cut to 16 colours to keep them near 100 kB
 picture: $(BUILD)/place/placed.png
@@ -300,7 +303,9 @@ $(BUILD)/place/placed.png $(BUILD)/eco/routed.png: flow/picture.tcl
 	convert $(@D)/picture_full.png -colors 16 $@
 
 # Floorplan and scan targets on the placed design
-check-floorplan: $(BUILD)/place/placed.def
+FLOORPLAN_DEF ?= $(BUILD)/place/placed.def
+
+check-floorplan: $(FLOORPLAN_DEF)
 	python3 scripts/check_floorplan.py $< flow/settings.tcl
 
 # The same check on a placed design that breaks it, which must fail: exit code 1, not 0 and not 2
@@ -342,8 +347,11 @@ check-pitch-bad: $(TARGETS_DEF) $(TARGETS_LEF) $(BUILD)/synth/tce.v
 	done
 
 # Insertion, skew and port registers of the built tree at SS
-check-clock: $(BUILD)/clock_tree/clock_tree.odb
-	python3 scripts/check_clock.py $(BUILD)/clock_tree/clock_arrivals.tsv
+CLOCK_ARRIVALS ?= $(BUILD)/clock_tree/clock_arrivals.tsv
+$(BUILD)/clock_tree/clock_arrivals.tsv: $(BUILD)/clock_tree/clock_tree.odb ;
+
+check-clock: $(CLOCK_ARRIVALS)
+	python3 scripts/check_clock.py $<
 
 # A tree that misses every limit, which the check must fail
 check-clock-bad:
@@ -368,17 +376,17 @@ equiv-routed: $(BUILD)/equiv_routed/pass
 
 # Constraints and taps on the placed design
 early: $(BUILD)/place/placed.def
-	signoff run signoff/tce.toml -D build=$(BUILD) --early $< --out $(BUILD)/signoff_early
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $< --out $(BUILD)/signoff_early
 
 # Continuous integration: the bench, and the flow at full size through routing with its checks
 ci: ci-flow
-	signoff run signoff/tce.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 
 # The hand-off SDC is loaded in the functional mode at SS and FF and in the shift mode at SS.
 ci-flow: eco check-reports check-reports-bad equiv-routed early check-floorplan check-floorplan-bad \
 	check-clock check-clock-bad check-reset check-reset-bad check-scan check-scan-bad check-scan-domain-bad model-check \
 	check-lef check-lef-bad check-pitch-bad check-handoff-sdc-func_ss check-handoff-sdc-func_ff \
-	check-handoff-sdc-shift_ss check-handoff-sdc-bad worst-paths-bad
+	check-handoff-sdc-shift_ss check-handoff-sdc-bad worst-paths-bad ci-frame-stats
 
 # The C model's own checks, and the faults they must catch
 model-check:
@@ -387,14 +395,17 @@ model-check:
 # Sign-off: every result from the RTL to GDS and the views, the whole sign-off command, and the
 # project's own checks. All of them run, and the target fails if one does.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# The release build's sign-off is followed by the frame statistics ECO's, which makes its own build.
+SIGNOFF_CONFIG ?= signoff/tce.toml
 SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 OWN_CHECKS ?= check-floorplan check-clock check-reset check-reset-final check-scan check-views check-targets \
 	check-lef check-handoff-sdc worst-paths
+SIGNOFF_NEXT ?= $(FRAME_STATS_MAKE) signoff
 
-signoff: flow views
-	status=0; signoff run signoff/tce.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; exit $$status
+signoff: flow views $(SIGNOFF_NEXT_INPUTS)
+	status=0; signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; $(SIGNOFF_NEXT) || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -2,12 +2,15 @@
 """List the worst setup paths of the routed macro by unit, as a parent's timer sees them.
 
 Usage: worst_paths.py --sdc tce_func_ss.sdc --libs "LIB .." --netlist tce.v --spef tce.spef
-                      [--count 10] --out DIR
+                      [--count 10] [--against OTHER/worst_paths.tsv] --out DIR
 
 The session reads the hand-off views alone: the kit's cells of the corner, the routed netlist, its
 SPEF and the hand-off SDC of the mode and corner, which holds the clocks, budgets, derates and
 exceptions as numbers. It writes DIR/worst_paths.tsv (one row a path, worst first, at most one path
 an endpoint) and DIR/worst_paths.rpt (the timer's full report of the same paths).
+
+With --against, each path is set beside the other list's path to the same endpoint (an ECO
+against its release), and the change of the worst slack is printed.
 
 A unit is the instance path of a register without the register's own name, such as
 u_search.u_cand; a port is its own unit. Exit 0 when every listed path meets setup, 1 when one
@@ -72,6 +75,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef", required=True)
     parser.add_argument("--count", type=int, default=10)
+    parser.add_argument("--against", help="worst_paths.tsv of another build, to print the change")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -145,6 +149,27 @@ def main():
         print("%4d %8.1f %-9s %-24s %-24s %5d %8.1f %7.1f" % (rank, path["slack"], path["clock"],
                                                               unit_of(path["start"]), unit_of(path["end"]),
                                                               path["cells"], path["arrival"], path["skew"]))
+    if args.against:
+        earlier = {}
+        try:
+            for line in open(args.against):
+                if line.startswith("#") or line.startswith("rank\t"):
+                    continue
+                fields = line.rstrip("\n").split("\t")
+                earlier[fields[9]] = float(fields[1])
+        except (OSError, IndexError, ValueError) as error:
+            cannot_run("the list to compare with can't be read: %s" % error)
+        if not earlier:
+            cannot_run("no paths in " + args.against)
+        print("change against %s (worst %.1f ps there):" % (args.against, min(earlier.values())))
+        for rank, path in enumerate(ranked, 1):
+            if path["end"] in earlier:
+                change = "%+.1f ps, was %.1f" % (path["slack"] - earlier[path["end"]], earlier[path["end"]])
+            else:
+                change = "not among the other list's paths"
+            print("%4d %8.1f %-40s %s" % (rank, path["slack"], path["end"][:40], change))
+        print("worst slack %.1f ps against %.1f ps: %+.1f ps" % (ranked[0]["slack"], min(earlier.values()),
+                                                                ranked[0]["slack"] - min(earlier.values())))
     failing = [path for path in ranked if path["slack"] < 0]
     verdict = "FAIL" if failing else "PASS"
     print("worst_paths: %s, %d of the %d worst setup paths miss setup, worst %.1f ps (%s)"

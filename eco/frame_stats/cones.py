@@ -12,8 +12,8 @@ that only a rare input shows (an address decode, say) can leave the words equal,
 whose next state the patch changes are named as well, and brought over where their cone differs in
 structure. A gate
 of a cone is not copied where the release netlist has the same structure down to the leaves at a net
-whose driver is still in the routed layout: that net is taken from the layout instead. Neither test
-is a proof: the equivalence check of the result is.
+whose driver is still in the routed layout, and whose word in the layout is the same: that net is
+taken from the layout instead. Neither test is a proof: the equivalence check of the result is.
 Exit 0 with a plan, 1 when the plan can't be made, 2 when an input can't be read.
 """
 import argparse
@@ -315,7 +315,7 @@ def main():
     functions = read_liberty_functions(args.liberty)
     before = Netlist(args.before, directions, functions)
     after = Netlist(args.after, directions, functions)
-    layout = Netlist(args.layout, directions)
+    layout = Netlist(args.layout, directions, functions)
 
     # Endpoints whose cone differs
     named = [line.split()[0] for line in open(args.changed) if line.strip() and not line.startswith("#")]
@@ -359,6 +359,7 @@ def main():
     # Cones to bring over, from each changed endpoint down to the leaves or to a twin
     copied = {}
     references = {}
+    moved_twins = []
 
     def reference(net):
         net = after.resolve(net)
@@ -380,7 +381,12 @@ def main():
             else:
                 fail("leaf %s is neither in the layout nor a new register" % instance)
         else:
+            # Repair in the layout can move a net's function to another gate (an inverter pair split
+            # across a rebuffered net, say), so a twin must also show the same word in the layout.
             twin = twins.get(after.net_hash(net))
+            if twin and layout.net_word(layout.instances[twin[0]][1][twin[1]]) != after.net_word(net):
+                twin = None
+                moved_twins.append(net)
             if twin:
                 ref = ("old",) + twin
             else:
@@ -454,6 +460,33 @@ def main():
     lines.append("}")
     open(args.plan, "w").write("\n".join(lines) + "\n")
 
+    # Start gates that the rewiring leaves without loads, as the stage's sweep will find them
+    loads = collections.Counter()
+    for name, (cell, pins) in layout.instances.items():
+        for pin, net in pins.items():
+            if directions[cell][pin] != "OUTPUT":
+                loads[layout.resolve(net)] += 1
+    for port, direction in layout.ports.items():
+        if direction == "output":
+            loads[layout.resolve(port)] += 1
+    dead = [layout.resolve(layout.instances[point[0]][1][point[1]]) for point in changed
+            if point[0] != "port" and point[0] not in new_registers]
+    swept = set()
+    while dead:
+        net = dead.pop()
+        loads[net] -= 1
+        if loads[net] > 0 or net not in layout.driver:
+            continue
+        instance = layout.driver[net][0]
+        if instance == "port" or instance in swept:
+            continue
+        cell, pins = layout.instances[instance]
+        if SEQUENTIAL.match(cell):
+            continue
+        swept.add(instance)
+        dead.extend(layout.resolve(n) for p, n in pins.items() if directions[cell][p] != "OUTPUT")
+    ties = sum(1 for ref in references.values() if ref[0] == "tie")
+
     clocks = collections.Counter()
     for name in new_registers:
         clocks[tcl_ref(reference(after.instances[name][1]["CLK"]))] += 1
@@ -461,9 +494,12 @@ def main():
         "cells before %d, after %d" % (len(before.instances), len(after.instances)),
         "endpoints changed %d (of %d), new registers %d, existing endpoints rewired %d" % (
             len(changed), len(after_points), len(new_registers), rewired),
-        "gates copied %d, nets taken from the layout %d" % (
-            len(copied), sum(1 for ref in references.values() if ref[0] == "old" and not ref[1] in new_registers)),
+        "gates copied %d, nets taken from the layout %d, twins refused because the layout's gate differs %d" % (
+            len(copied), sum(1 for ref in references.values() if ref[0] == "old" and not ref[1] in new_registers),
+            len(moved_twins)),
     ]
+    report.append("estimate: cells added %d (gates, flops and ties), start cells removed %d" % (
+        len(copied) + len(new_registers) + ties, len(swept)))
     for ref, count in clocks.most_common():
         report.append("new registers clocked by %s: %d" % (ref, count))
     for point in changed:

@@ -246,7 +246,7 @@ spread $new_insts {}
 proc lock_start_cells {} {
     dict for {name status} $::start_status {
         set inst [[ord::get_db_block] findInst $name]
-        if {$inst ne "NULL" && $status eq "PLACED"} { $inst setPlacementStatus LOCKED }
+        if {$inst ne "NULL" && $status eq "PLACED"} { $inst setPlacementStatus FIRM }
     }
 }
 proc unlock_start_cells {} {
@@ -367,7 +367,7 @@ dict for {chain flops} $chains {
         set ahead {}
         if {[dict exists $ahead_of $flop]} { set ahead [dict get $ahead_of $flop] }
         foreach name [concat $ahead [list $flop]] {
-            puts $listing "$chain\t$position\t[dict get $chain_clock $chain]\t$name\t[expr {$position % 2}]"
+            puts $listing "$chain\t$position\t[dict get $chain_clock $chain]\t[string map {\\ {}} $name]\t[expr {$position % 2}]"
             incr position
         }
     }
@@ -384,12 +384,13 @@ detailed_placement
 unlock_start_cells
 
 # Repair of the new logic on global routes
-# Start cells are kept from resizing and removal, so repair works by buffering and by sizing the
-# new cells alone.
+# Start cells are kept from resizing and removal, and stay locked in place, since repair otherwise
+# shifts neighbours to seat its buffers. Repair so works by buffering and by sizing the new cells.
 dict for {name status} $start_status {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} { $inst setDoNotTouch 1 }
 }
+lock_start_cells
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -398,7 +399,6 @@ flow_hook hold_repair_options
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
-lock_start_cells
 detailed_placement
 unlock_start_cells
 check_placement -verbose
@@ -435,8 +435,10 @@ set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 puts [format "eco: routed, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 if {$setup_before < 0 || $hold_before < $eco_hold_margin} {
+    lock_start_cells
     flow_hook eco_repair
     flow_hook after_detailed_route
+    unlock_start_cells
 }
 filler_placement $filler_cells
 global_connect

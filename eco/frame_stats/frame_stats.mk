@@ -16,6 +16,13 @@ FRAME_STATS_TARGETS ?= eco
 frame-stats: $(FRAME_STATS)/design.json $(BUILD)/eco/final.def
 	$(FRAME_STATS_MAKE) $(FRAME_STATS_TARGETS)
 
+# In CI: the ECO through detailed routing with its reports, its netlist proved equal to the patched
+# RTL, the scan check by domain with its bad input, and the [frozen] exceptions against the build
+.PHONY: ci-frame-stats
+ci-frame-stats: $(FRAME_STATS)/design.json $(BUILD)/eco/final.def
+	$(FRAME_STATS_MAKE) eco check-reports equiv-routed check-scan check-scan-domain-bad
+	$(MAKE) frame-stats-except
+
 # Patched copy
 frame-stats-src: $(FRAME_STATS)/design.json
 
@@ -34,6 +41,17 @@ $(FRAME_STATS)/design.json: $(FRAME_STATS_SRC)/inputs.sum
 # netlist and the patched one are planned, and the stage brings them into the release's final
 # database.
 ifdef RELEASE_BUILD
+# The release flow's targets, on the ECO's layout
+SIGNOFF_CONFIG := signoff/tce_frame_stats.toml
+SIGNOFF_NEXT := true
+FLOW_TARGETS := eco routed-picture check-floorplan check-clock
+FLOORPLAN_DEF := $(BUILD)/eco/final.def
+CLOCK_ARRIVALS := $(BUILD)/eco/clock_arrivals.tsv
+SCAN_CHAINS := $(BUILD)/eco/scan_chains.txt
+WORST_PATHS_AGAINST := $(RELEASE_BUILD)/checks/worst_paths/worst_paths.tsv
+
+$(BUILD)/eco/clock_arrivals.tsv $(BUILD)/eco/scan_chains.txt: $(BUILD)/eco/final.def ;
+
 FRAME_STATS_LEFS = $(addprefix --lef $(PLATFORM)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
 	fakeram_256x64.lef fakeregfile_128x64.lef)
 FRAME_STATS_CELL_LIBS = $(addprefix --liberty ,$(filter $(LIB_DIR)/asap7sc7p5t_%,$(LIBERTY)))
@@ -50,4 +68,17 @@ $(BUILD)/eco/final.def: $(BUILD)/eco/inputs.sum
 	ECO_PLAN=$(@D)/plan.tcl ECO_CHAINS=$(RELEASE_BUILD)/clock_tree/scan_chains.txt ECO_SPEF=$(RELEASE_BUILD)/eco/final.spef \
 	    $(call layout_stage,eco/frame_stats/eco.tcl,$(@D),$(RELEASE_BUILD)/eco/final.odb,slow fast)
 	cat $(@D)/summary.txt
+else
+SIGNOFF_NEXT_INPUTS := $(FRAME_STATS)/design.json
 endif
+
+# The [frozen] exceptions follow the ECO stage's lists. make frame-stats-except writes them beside
+# the build and fails when they differ from the committed file, which is then replaced by hand.
+.PHONY: frame-stats-except
+frame-stats-except: frame-stats
+	python3 eco/frame_stats/except.py $(FRAME_STATS)/eco/plan.tcl $(FRAME_STATS)/eco/removed_cells.txt \
+	    $(FRAME_STATS)/eco/except.toml
+	@if cmp -s $(FRAME_STATS)/eco/except.toml signoff/tce_frame_stats.except.toml; \
+	then echo "frame-stats-except: the committed exceptions match the ECO build"; \
+	else diff $(FRAME_STATS)/eco/except.toml signoff/tce_frame_stats.except.toml | head -20; \
+	    echo "frame-stats-except: signoff/tce_frame_stats.except.toml differs from the ECO build"; exit 1; fi
