@@ -206,6 +206,13 @@ $(VIEWS)/tce.v $(VIEWS)/tce.spef: $(VIEWS)/tce.%: $(BUILD)/eco/final.def
 	mkdir -p $(@D)
 	cp $(BUILD)/eco/final.$* $@
 
+# Scan chain listing of the layout: the clock tree stage's, or the frame statistics ECO's
+views: $(VIEWS)/scan_chains.txt
+
+$(VIEWS)/scan_chains.txt: $(SCAN_CHAINS)
+	mkdir -p $(@D)
+	cp $< $@
+
 # Hand-off SDC of each mode and corner: the flow's constraints with every port budget as a number
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss tt ff
@@ -381,6 +388,7 @@ early: $(BUILD)/place/placed.def
 # Continuous integration: the bench, and the flow at full size through routing with its checks
 ci: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
+	signoff run signoff/tce_frame_stats.toml --only lock,design,bench,coverage,mutants --out $(FRAME_STATS)/signoff_bench
 
 # The hand-off SDC is loaded in the functional mode at SS and FF and in the shift mode at SS.
 ci-flow: eco check-reports check-reports-bad equiv-routed early check-floorplan check-floorplan-bad \
@@ -401,7 +409,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 OWN_CHECKS ?= check-floorplan check-clock check-reset check-reset-final check-scan check-views check-targets \
 	check-lef check-handoff-sdc worst-paths
-SIGNOFF_NEXT ?= $(FRAME_STATS_MAKE) signoff
+SIGNOFF_NEXT ?= $(FRAME_STATS_MAKE) signoff SIGNOFF_OUT=$(FRAME_STATS)/signoff
 
 signoff: flow views $(SIGNOFF_NEXT_INPUTS)
 	status=0; signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \

@@ -54,16 +54,19 @@ remove_fillers
 global_route -start_incremental
 
 # Nets named by the plan
+# An input port reaches the core through its port buffer (a BUF or, where hold repair sized it, an
+# HB cell), and new loads join after that buffer.
 proc buffered_port_net {name} {
     set net [[[ord::get_db_block] findBTerm $name] getNet]
     set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set master [expr {[llength $loads] == 1 ? [[[[lindex $loads 0] getInst] getMaster] getName] : ""}]
+    if {[string match BUF* $master] || [string match HB* $master]} {
         set buffer [[lindex $loads 0] getInst]
         foreach iterm [$buffer getITerms] {
             if {[$iterm isOutputSignal]} { return [$iterm getNet] }
         }
     }
-    return $net
+    error "eco: input port $name has no port buffer to join"
 }
 
 set tie_count 0
