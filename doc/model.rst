@@ -6,9 +6,11 @@ macro must produce for a sequence of frames. It follows the specification
 step by step: colour conversion, the ETC2 and ASTC palettes, the pixel and
 block error, the reuse test, the eight candidates and the full search, the
 packing of the block and the history record, the history stream with its
-early and late ends, and the rules that force reuse off. The testbench
-compares every beat of the RTL with the model's vectors, so a disagreement
-between the two is settled against the specification.
+early and late ends, and the rules that force reuse off. From release 1.1 it
+also gives the frame statistics that ``FRAME_REUSED`` and ``FRAME_SEARCHED``
+must hold after each frame. The testbench compares every beat of the RTL with
+the model's vectors, so a disagreement between the two is settled against the
+specification.
 
 The model has no notion of time. It works frame by frame and block by block
 in input order, and the result of a block never depends on stream timing,
@@ -105,6 +107,9 @@ Key            Meaning
 ``time``       position of the moving parts of ``scene``
 ``level``      ``Y,Cb,Cr`` of ``flat``
 ``amplitude``  spread of ``noise`` around 128, default 128
+``repeats``    release 1.1: the frame's blocks and records are sent this many
+               more times in one frame, default 0
+``frames``     release 1.1: the line stands for this many frames in a row
 =============  ===============================================================
 
 Settings not given on a programmed frame keep the value of the APB registers
@@ -123,6 +128,11 @@ symmetric under transposition (both ETC2 flips score the same), symmetric
 under a swap of Cb and Cr (ASTC candidates 5 and 6 score the same when the
 coefficients swap G and B), near white or black (clamped palette colours
 coincide), or of two grey levels.
+
+A repeated frame needs one record a block (or no history) and no abort, and
+only its first copy is written to the vectors. The model runs every copy and
+fails if one gives other beats than the first. This is how a frame of 2^21
+blocks or more fits in a few kilobytes of vectors.
 
 ``random seed=S frames=N blocks=B`` expands into N random frames holding B
 blocks in all: codec changes, history from the frame before or random,
@@ -170,6 +180,26 @@ ties            4       480     240      candidate and palette position ties,
 
 The twelve cases hold 7,646 blocks and about 1.2 MB of vectors.
 
+Release 1.1 adds frames at the end of two cases and one case of its own:
+
+================  ======  =========  =========  ================================
+Case              Frames  Blocks     Records    Added in release 1.1
+================  ======  =========  =========  ================================
+hist_timing       272     601        246        259 one-block frames in a row,
+                                                past the wrap of the frame
+                                                number
+hist_tlast        24      728        559        twelve short frames: all
+                                                reused, all searched, reuse off
+                                                with history, a core reset,
+                                                mixed
+stats_saturation  4       4,194,368  2,097,184  two frames of 2^21 + 16 blocks,
+                                                all reused and then all
+                                                searched, and a short frame
+================  ======  =========  =========  ================================
+
+The blocks and records of ``stats_saturation`` are those sent. Its vector
+files hold one copy of each repeated frame, 64 blocks and 32 records.
+
 Vector files
 ------------
 
@@ -185,6 +215,9 @@ File            Width     One word a
 ``pix.hex``     256       block, frames in order
 ``hist.hex``    128       history record, frames in order
 ``exp.hex``     256       expected beat, frames in order, blocks in input order
+``stats.hex``   64        frame (release 1.1): ``FRAME_SEARCHED`` in bits 63:32
+                          and ``FRAME_REUSED`` in bits 31:0, as they must read
+                          once the frame has closed
 ==============  ========  ====================================================
 
 =========  ===================================================================
@@ -201,6 +234,8 @@ Bits       ``frames.hex``
 65:46      abort after this many accepted blocks (0 for none)
 87:66      threshold
 204:88     kRY, kRU, kRV, kGY, kGU, kGV, kBY, kBU, kBV, 13 bits each from bit 88
+225:205    release 1.1: repeats, the further copies of the frame's blocks and
+           records (0 for none)
 =========  ===================================================================
 
 ``pix.hex`` holds ``pix_tdata`` in bits 191:0, the tag in 211:192 and
@@ -213,7 +248,25 @@ bits are zero.
 An aborted frame keeps all its blocks in ``pix.hex`` and ``exp.hex``. Only
 the beats that leave before the reset can be checked, and the rest of its
 history stream is not sent. The first frame of a case counts as the first
-after a core reset. Tags are unique within a frame.
+after a core reset. Tags are unique within a frame, or within each copy of a
+repeated frame.
+
+Frame statistics (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model counts, over every block of a frame and every copy of a repeated
+frame, the blocks that its own reuse decision passed and those that went to
+full search. Each count stops at 2^21 - 1 (``0x1FFFFF``). When the frame ends
+without an abort, the counts become the held pair and the frame number steps by
+one, modulo 256. A core reset before a frame, or the one that aborts a frame,
+clears the pair and the frame number. So the word of an aborted frame is zero,
+which is what both registers read after its abort. The first frame after a
+reset closes with frame number 1.
+
+For example, ``reset_core`` starts with a frame of 64 blocks that all go to
+search, so its word is ``0100004001000000``: ``FRAME_SEARCHED`` reads
+``0x01000040`` and ``FRAME_REUSED`` ``0x01000000``. The generator prints both
+registers on each frame's line.
 
 Self-checks
 -----------
@@ -248,7 +301,10 @@ pixels with its own conversion, and fails on any of these:
   the record each block consumes (record i for block i while the frame's
   stream lasts), the rules that force reuse off, the validity of the record
   and the threshold, or a reused block that does not carry the record's
-  endpoints.
+  endpoints,
+* (release 1.1) a word of ``stats.hex`` that differs from the counts of the
+  reuse flags in ``exp.hex``, times the copies of the frame and saturated,
+  with the frame number that it keeps from the frame words.
 
 Search results are not recomputed by the checker. The choice among the
 candidates is covered by the directed checks and by the RTL comparison
@@ -281,6 +337,16 @@ history ends               early end, late end with unusable surplus records,
                            clean frames after them reuse everything
 threshold                  an error equal to the threshold is reused, one above
                            is not
+frame statistics           (release 1.1) pairs ``0x01000000``/``0x01000004``,
+                           ``0x02000004``/``0x02000000`` and ``0x03000003``/
+                           ``0x03000001`` for frames of four blocks without
+                           history, all reused and with an early end after
+                           three records; zero after an abort; frame number 1
+                           after an abort and after a core reset; frame number
+                           0 after 256 frames and 1 after 257
+count saturation           (release 1.1) frames of 2^21 + 4 blocks give
+                           ``0x011FFFFF`` searched and then ``0x021FFFFF``
+                           reused
 =========================  ===================================================
 
 ``make -C model check-bad`` shows that every check fails on a bad input. The
@@ -310,10 +376,14 @@ fault ``late_keep``           surplus records kept                         histo
 fault ``early_discard``       next frame's records dropped after an        history ends, checker
                               early end
 fault ``threshold_strict``    error must be below the threshold            threshold, checker
+fault ``count_wrap``          (release 1.1) counts wrap at 2^21            count saturation, checker
+fault ``count_reset_kept``    (release 1.1) a core reset keeps the pair    frame statistics, checker
+                              and frame number
 corruption (10 kinds)         meta count, ``pix_tlast``, ``hist_tlast``,   checker
                               tag, record error, index bit, ETC2 mode,
                               ASTC block mode, reuse flag, record
-                              endpoints
+                              endpoints; release 1.1 adds a count and a
+                              frame number of ``stats.hex``
 missing generator line        first line of ``exp.hex`` removed            checker
 edited committed vector       one digit of ``exp.hex`` changed             comparison with fresh
                                                                            vectors
