@@ -7,10 +7,10 @@ reading of the control design added DR-12 to DR-15. The frame statistics
 change of release 1.1 was given the same reading, which added DR-16 to DR-20.
 Every finding was accepted. The specification and the RTL carry the fixes of
 DR-1 to DR-15, and the documents and the RTL of release 1.1 those of DR-16,
-DR-17, DR-19 and DR-20. The fix of DR-18 belongs to the layout ECO of release
-1.1, which is not built yet, and the runs and checks named for DR-16 to DR-20
-have not yet been run on release 1.1. The runs named below are runs of the
-testbench (``tb/``), and the figures come from its workload run.
+DR-17, DR-19 and DR-20, and the layout ECO of release 1.1 (``eco/frame_stats``)
+that of DR-18. The runs named below are runs of the testbench (``tb/``, and for
+DR-16 to DR-20 its release 1.1 patch), and the figures come from its workload
+run.
 
 .. list-table::
    :header-rows: 1
@@ -177,11 +177,14 @@ testbench (``tb/``), and the figures come from its workload run.
        ``dec_pass`` outside ``u_reuse``, which gets no new logic. The running
        pair moves to the held pair when the frame's last block has left on
        egress, at the edge where ``STATUS`` bit 8 falls.
-     - The frame statistics runs of the release 1.1 testbench: reads while
-       the last blocks drain under back-pressure return the previous
-       frame's pair. A read whose handshake samples the core in the closing
-       cycle has its row in the interface specification (Where requests
-       meet) and its own case.
+     - Every run reads each frame's pair while the next frame runs and
+       compares it with the model. ``hist_tlast`` reads while the last
+       beats wait under ``enc_tready`` low (``STATUS`` bit 8 still 1, the
+       previous pair returned), and aims the close at the sample edge of
+       each register in steps from -2 to +4 cycles (the log's ``closing
+       cycle hit`` line). The row in the interface specification (Where
+       requests meet) gives the outcome. ``make -C tb bad`` in the patched
+       copy holds a fault that captures at the last accept.
    * - DR-17
      - Two short frames back to back close between the two handshaked
        reads, so ``FRAME_REUSED`` of frame N is paired with
@@ -191,9 +194,10 @@ testbench (``tb/``), and the figures come from its workload run.
      - Both registers carry an 8-bit frame number in bits 31:24. Software
        takes the pair only when the two numbers agree, and reads both again
        otherwise.
-     - A frame statistics case of the release 1.1 testbench in which a frame
-       closes between the two reads: the numbers differ, and the repeated
-       pair agrees with the model.
+     - ``hist_tlast``: eight frames close between the two reads of a pair,
+       the numbers differ, and each repeated pair agrees with the model.
+       ``hist_timing`` runs 259 one-block frames, so the frame number
+       wraps.
    * - DR-18
      - The plan's ECO chose the clock leaf and the scan chain of each new
        ``clk`` flop by distance. The flops sit among the APB registers,
@@ -208,9 +212,11 @@ testbench (``tb/``), and the figures come from its workload run.
      - Each new flop takes its leaf from its own clock and its chain from
        its own domain, and is inserted next to a chain flop on the same
        leaf. A new chain listing is handed off.
-     - The scan shift check with each chain clocked by its own domain alone,
-       and its bad input (a ``clk`` flop moved into chain 0), which must
-       fail. Equivalence and sign-off ``slack`` on the ECO layout.
+     - ``make check-scan`` clocks each chain by its own domain alone and
+       traces every chain flop's clock to its port, on both layouts, and
+       ``make check-scan-domain-bad`` (a ``clk`` flop moved into chain 0)
+       fails as it must, in CI. Sign-off ``equiv``, ``slack`` and ``frozen``
+       (clock tree) on the ECO layout.
    * - DR-19
      - The constraints bound only ``status_data``, ``snapshot`` and
        ``status_clear`` between the clocks and declare no clock groups. A
@@ -224,7 +230,7 @@ testbench (``tb/``), and the figures come from its workload run.
        APB side picks the field by the accessed word. The constraints and
        the crossing list stay as they were.
      - Sign-off ``crossings``, ``constrained`` and ``slack`` on the ECO
-       layout with the constraints of release 1.0.
+       layout with the constraints and crossing list of release 1.0.
    * - DR-20
      - A write to ``FRAME_REUSED`` or ``FRAME_SEARCHED`` under the rules of
        ``STATUS`` loads ``status_clear``, so writing all ones to clear the
@@ -233,12 +239,15 @@ testbench (``tb/``), and the figures come from its workload run.
      - medium
      - A write to either register ends at once with ``apb_pslverr``, changes
        nothing and starts no handshake.
-     - A frame statistics case of the release 1.1 testbench writes all ones
-       to each register, sees ``apb_pslverr``, and reads a pending history
-       error as 1 afterwards.
+     - ``hist_tlast`` writes all ones to each register while a history
+       error is pending, sees ``apb_pslverr``, and reads the error as 1
+       afterwards. ``apply`` checks that the write ends without wait states
+       and changes nothing.
 
 The same reading found that the tag is opaque and that no rule bounds the
 length of a frame, so the frame statistics counts saturate at all ones
 instead of wrapping (specification, Frame statistics). Saturation takes
 2,097,151 blocks in one frame, about 17 million cycles at one block per 8
-cycles, and has to be reached by a run or proved. Neither has been done.
+cycles. ``make frame-stats-saturation`` reaches it in a run of two frames of
+2^21 + 16 blocks (about four minutes in Verilator), and checks both pairs
+against the model.

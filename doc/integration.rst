@@ -195,28 +195,29 @@ a clock domain. The tester runs them as follows.
 ``scan_en`` is at x = 40.86 um and ``scan_mode`` at 41.10 um on the south
 edge, on M5 like the chain pins.
 
-.. table:: Scan chains, run 013 (commit 2c7dc00, RTL be53e21), pin x on the south edge
+.. table:: Scan chains, pin x on the south edge: release 1.0 (run 013, commit 2c7dc00) and release 1.1 (run 016), whose ECO adds 144 flops
 
-   =====  ============  =====  =================  ==================  ========
-   Chain  Clock         Flops  ``scan_in`` (um)   ``scan_out`` (um)   Inverts
-   =====  ============  =====  =================  ==================  ========
-   0      ``apb_pclk``  336    41.340             41.580              no
-   1      ``clk``       971    49.884             50.124              yes
-   2      ``clk``       971    58.476             58.716              yes
-   3      ``clk``       971    67.020             67.260              yes
-   4      ``clk``       972    75.564             75.804              no
-   5      ``clk``       971    84.156             84.396              yes
-   6      ``clk``       971    92.700             92.940              yes
-   7      ``clk``       971    101.292            101.532             yes
-   8      ``clk``       972    109.836            110.076             no
-   9      ``clk``       971    118.380            118.620             yes
-   10     ``clk``       971    126.972            127.212             yes
-   11     ``clk``       971    135.516            135.756             yes
-   12     ``clk``       972    144.060            144.300             no
-   13     ``clk``       971    152.652            152.892             yes
-   14     ``clk``       971    161.196            161.436             yes
-   15     ``clk``       972    169.788            170.028             no
-   =====  ============  =====  =================  ==================  ========
+   =====  ============  =====  =======  =================  ==================  ========
+   Chain  Clock         Flops  Flops    ``scan_in`` (um)   ``scan_out`` (um)   Inverts
+                        1.0    1.1
+   =====  ============  =====  =======  =================  ==================  ========
+   0      ``apb_pclk``  336    336      41.340             41.580              no
+   1      ``clk``       971    1019     49.884             50.124              yes
+   2      ``clk``       971    979      58.476             58.716              yes
+   3      ``clk``       971    971      67.020             67.260              yes
+   4      ``clk``       972    1044     75.564             75.804              no
+   5      ``clk``       971    979      84.156             84.396              yes
+   6      ``clk``       971    971      92.700             92.940              yes
+   7      ``clk``       971    979      101.292            101.532             yes
+   8      ``clk``       972    972      109.836            110.076             no
+   9      ``clk``       971    971      118.380            118.620             yes
+   10     ``clk``       971    971      126.972            127.212             yes
+   11     ``clk``       971    971      135.516            135.756             yes
+   12     ``clk``       972    972      144.060            144.300             no
+   13     ``clk``       971    971      152.652            152.892             yes
+   14     ``clk``       971    971      161.196            161.436             yes
+   15     ``clk``       972    972      169.788            170.028             no
+   =====  ============  =====  =======  =================  ==================  ========
 
 The order of the flops in each chain, with their inversions, is in the chain
 listing among the hand-off files; the clock tree stage orders each chain by

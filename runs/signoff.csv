@@ -20,3 +20,24 @@ tce,setup_slack_ns,0.01189
 tce,synth_cells,62944
 tce,timed_endpoints,61842
 tce,wire_length_um,351371
+tce_frame_stats,bench_frame_barrier_apply_cycles,335
+tce_frame_stats,bench_lanes,8
+tce_frame_stats,bench_reuse_cycles_per_block,8
+tce_frame_stats,bench_reuse_fill_cycles,19
+tce_frame_stats,bench_reuse_latency_cycles,19
+tce_frame_stats,bench_search_cycles_per_block,16
+tce_frame_stats,bench_search_fill_cycles,57
+tce_frame_stats,cell_area_um2,10559.2
+tce_frame_stats,core_area_um2,21163.9
+tce_frame_stats,die_area_um2,21836.3
+tce_frame_stats,excepted_endpoints,2501
+tce_frame_stats,exceptions,17
+tce_frame_stats,hold_slack_ns,0.003283
+tce_frame_stats,max_delays_ns,6.6734
+tce_frame_stats,period_ns,0.6734
+tce_frame_stats,power_mw,65.7829
+tce_frame_stats,search_lane_cycles_per_block,128
+tce_frame_stats,setup_slack_ns,0.01189
+tce_frame_stats,synth_cells,64475
+tce_frame_stats,timed_endpoints,62418
+tce_frame_stats,wire_length_um,369188

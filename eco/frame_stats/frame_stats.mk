@@ -7,7 +7,7 @@ FRAME_STATS_SRC := $(FRAME_STATS)/src
 FRAME_STATS_PATCHES := $(sort $(wildcard eco/frame_stats/*.patch))
 FRAME_STATS_SOURCES := design.json $(shell find rtl tb model tests -type f -not -path 'tb/vectors/*' | sort)
 
-.PHONY: frame-stats-src frame-stats
+.PHONY: frame-stats-src frame-stats frame-stats-saturation
 
 # The ECO build is a second make of this Makefile, on the patched copy and the ECO's own stage.
 FRAME_STATS_MAKE = $(MAKE) BUILD=$(FRAME_STATS) RELEASE_BUILD=$(BUILD) DESIGN_JSON=$(FRAME_STATS)/design.json
@@ -15,6 +15,10 @@ FRAME_STATS_TARGETS ?= eco
 
 frame-stats: $(FRAME_STATS)/design.json $(BUILD)/eco/final.def
 	$(FRAME_STATS_MAKE) $(FRAME_STATS_TARGETS)
+
+# Saturation of both counts, reached by a run of two frames of 2^21 + 16 blocks (about four minutes)
+frame-stats-saturation: $(FRAME_STATS)/design.json
+	$(MAKE) -C $(FRAME_STATS_SRC)/tb saturation
 
 # In CI: the ECO through detailed routing with its reports, its netlist proved equal to the patched
 # RTL, the scan check by domain with its bad input, and the [frozen] exceptions against the build
@@ -49,6 +53,8 @@ FLOORPLAN_DEF := $(BUILD)/eco/final.def
 CLOCK_ARRIVALS := $(BUILD)/eco/clock_arrivals.tsv
 SCAN_CHAINS := $(BUILD)/eco/scan_chains.txt
 WORST_PATHS_AGAINST := $(RELEASE_BUILD)/checks/worst_paths/worst_paths.tsv
+OWN_CHECKS := check-floorplan check-clock check-reset check-reset-final check-scan check-views check-targets \
+	check-lef check-handoff-sdc worst-paths frame-stats-saturation
 
 $(BUILD)/eco/clock_arrivals.tsv $(BUILD)/eco/scan_chains.txt: $(BUILD)/eco/final.def ;
 
