@@ -410,10 +410,11 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS ?= check-floorplan check-clock check-reset check-reset-final check-scan check-views check-targets \
 	check-lef check-handoff-sdc worst-paths
 SIGNOFF_NEXT ?= $(FRAME_STATS_MAKE) signoff SIGNOFF_OUT=$(FRAME_STATS)/signoff
+OWN_CHECK_JOBS ?= 3
 
 signoff: flow views $(SIGNOFF_NEXT_INPUTS)
 	status=0; signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; $(SIGNOFF_NEXT) || status=1; exit $$status
+	$(MAKE) -k -j $(OWN_CHECK_JOBS) $(OWN_CHECKS) || status=1; $(SIGNOFF_NEXT) || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)

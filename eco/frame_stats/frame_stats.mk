@@ -17,8 +17,9 @@ frame-stats: $(FRAME_STATS)/design.json $(BUILD)/eco/final.def
 	$(FRAME_STATS_MAKE) $(FRAME_STATS_TARGETS)
 
 # Saturation of both counts, reached by a run of two frames of 2^21 + 16 blocks (about four minutes)
+# The copy's testbench keeps its own build folder, which a BUILD given to this make would override.
 frame-stats-saturation: $(FRAME_STATS)/design.json
-	$(MAKE) -C $(FRAME_STATS_SRC)/tb saturation
+	$(MAKE) -C $(FRAME_STATS_SRC)/tb saturation BUILD=$(abspath $(FRAME_STATS_SRC))/build/tb
 
 # In CI: the ECO through detailed routing with its reports, its netlist proved equal to the patched
 # RTL, the scan check by domain with its bad input, and the [frozen] exceptions against the build
