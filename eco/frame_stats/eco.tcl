@@ -1,7 +1,4 @@
-# Frame statistics ECO on release 1.0's routed database. The cones that cones.py planned are
-# brought in, the gates they orphan are swept, the new cells are placed in free sites with every
-# start cell locked, and each new flop is hung on a leaf of its own clock and stitched into the chain
-# of that leaf. Only the nets that changed are routed again.
+# Frame statistics ECO on release 1.0's routed database
 source [file join [file dirname [info script]] ../../flow/setup.tcl]
 set out_dir $::env(FLOW_STAGE_DIR)
 read_db $::env(FLOW_STAGE_IN)
