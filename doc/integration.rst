@@ -6,7 +6,11 @@ one per 4K120 stream. This page is for the team that places the instances
 and connects them. Ports and registers are in the interface specification.
 
 The figures below come from one run, named above each table. A later run
-replaces them table by table.
+replaces them table by table. Release 1.1 adds the frame statistics registers
+as an ECO on release 1.0's layout: its ports, pins, outline and every cell of
+release 1.0 keep their places, so the placement, pitch and pin figures hold
+for both releases, and the tables below give release 1.1's figures where they
+differ.
 
 Placement and pitch
 -------------------
@@ -95,7 +99,9 @@ The current is the sign-off power on the workload, 65.6 mW, over 0.70 V. The
 drop is the sign-off command's static analysis with ideal supplies on the ten
 M9 pin shapes of each rail; the worst points of both rails lie at the north
 edge in the channel between two queue RAMs, at x = 137.7 um (VDD) and
-137.9 um (VSS).
+137.9 um (VSS). In release 1.1 (run 017, commit f7228dc) the power is
+65.8 mW, so 94.0 mA a rail, and the drop is 8.37 mV (1.20%) on VDD and
+8.45 mV (1.21%) on VSS at the same two points.
 
 Clocks and timing views
 -----------------------
@@ -147,6 +153,25 @@ difference is +8.44 ps, on the maximum delay from ``apb_pclk`` to
 ``apb_pready`` in the functional SS view, under the limit of 10 ps; every
 other arc is within 5.2 ps.
 
+.. table:: Clock latency in the Liberty views (ps) at 0 ps input transition, release 1.1 (run 017, commit f7228dc)
+
+   ============  ======  ===============  ===============
+   Clock         Corner  Rise, min / max  Fall, min / max
+   ============  ======  ===============  ===============
+   ``clk``       SS      258.2 / 304.1    274.9 / 328.8
+   ``clk``       TT      204.0 / 241.3    215.4 / 256.4
+   ``clk``       FF      174.7 / 208.7    182.6 / 221.3
+   ``apb_pclk``  SS      83.7 / 96.1      82.4 / 104.5
+   ``apb_pclk``  TT      62.0 / 75.2      61.6 / 78.5
+   ``apb_pclk``  FF      50.3 / 64.0      49.9 / 65.1
+   ============  ======  ===============  ===============
+
+The ECO's new flops hang on leaves of ``clk`` that had margin to spare, so the
+latencies of ``clk`` move by less than 1 ps. On release 1.1 ``make
+check-views`` passed at SS, TT and FF in both modes: the latencies agree with
+flat timing within 0.07 ps, and the largest arc difference is +6.58 ps, again
+on ``apb_pready`` in the functional SS view.
+
 Resets and streams
 ------------------
 
@@ -167,6 +192,13 @@ For each frame whose settings change, software writes ``CTRL``,
 ``APPLY`` reads 0 before the frame's first block is presented. After a core
 reset the macro copies the settings as they stand, so settings programmed
 before the reset stay in force.
+
+From release 1.1 software can read what the reuse test let through. After a
+frame has left, it reads ``FRAME_REUSED`` and ``FRAME_SEARCHED`` and takes the
+pair only when bits 31:24 of both agree; otherwise a frame closed between the
+two reads, and it reads both again. The two counts of a frame add up to its
+number of blocks unless one has saturated. A write to either register ends
+with ``apb_pslverr`` and changes nothing.
 
 Test
 ----
@@ -195,7 +227,7 @@ a clock domain. The tester runs them as follows.
 ``scan_en`` is at x = 40.86 um and ``scan_mode`` at 41.10 um on the south
 edge, on M5 like the chain pins.
 
-.. table:: Scan chains, pin x on the south edge: release 1.0 (run 013, commit 2c7dc00) and release 1.1 (run 016), whose ECO adds 144 flops
+.. table:: Scan chains, pin x on the south edge: release 1.0 (run 013, commit 2c7dc00) and release 1.1 (run 017), whose ECO adds 144 flops
 
    =====  ============  =====  =======  =================  ==================  ========
    Chain  Clock         Flops  Flops    ``scan_in`` (um)   ``scan_out`` (um)   Inverts
@@ -224,8 +256,10 @@ listing among the hand-off files; the clock tree stage orders each chain by
 the leaf buffers of the tree. On run 013 ``make check-scan`` shifted through
 all 16 chains of the final netlist (14,905 flops, 10 s of simulation), and
 sign-off timed the shift at 200 MHz with +472 ps of setup slack at SS and
-+3.3 ps of hold slack at FF. Capture was not simulated, and no test patterns
-or fault coverage have been produced.
++3.3 ps of hold slack at FF. On release 1.1 it shifted 15,049 flops (the
+longest chain 1,044), and sign-off timed the shift with +318 ps of setup slack
+at SS and +3.3 ps of hold slack at FF. Capture was not simulated, and no test
+patterns or fault coverage have been produced.
 
 The scan check holds each chain to its clock domain in two ways. It traces
 the clock pin of every chain flop back through clock buffers, inverters and
@@ -258,7 +292,11 @@ Hand-off files
 
 Each file is a make target under the build folder (``BUILD``, by default
 ``build/flow``), and ``make views`` builds every file of the views folder
-from the final layout of the ECO stage. The Liberty views, the hand-off SDC
+from the final layout of the ECO stage. Release 1.1's files are the same
+targets under ``build/frame_stats`` (``make frame-stats
+FRAME_STATS_TARGETS=views``), built from the frame statistics ECO; its chain
+listing is the ECO's, with each new flop just ahead of the chain flop whose
+leaf it shares. The Liberty views, the hand-off SDC
 and the views check all read the same netlist and SPEF, ``tce.v`` and
 ``tce.spef``, which are copies of the ECO stage's ``final.v`` and
 ``final.spef``.
@@ -279,8 +317,8 @@ File                       Content                                       Make ta
 ``tce.spef``               parasitics of the routed layout               ``$(BUILD)/views/tce.spef``
 ``tce_func_ss.sdc`` to     constraints of each mode and corner with      ``$(BUILD)/views/tce_func_ss.sdc`` and so
 ``tce_shift_ff.sdc``       numeric budgets, six files                    on
-``scan_chains.txt``        scan chain listing: chain, position, clock,   ``$(BUILD)/clock_tree/scan_chains.txt``
-                           flop, inversion                               (``make clock-tree``)
+``scan_chains.txt``        scan chain listing: chain, position, clock,   ``$(BUILD)/views/scan_chains.txt``
+                           flop, inversion
 =========================  ============================================  ==========================================
 
 The hand-off SDC comes as one file for each mode and corner, which

@@ -209,10 +209,44 @@ markers in the flow's rows and the kit's deck in sign-off's rows.
      - 0 router, 0 deck
      - 10,459 um2 of cells
      - 70,638 placed
+   * - `015 <015_frame_stats_eco.rst>`_, the frame statistics ECO stage on release 1.0's database
+     - be53e21 and ``eco/frame_stats/rtl.patch``
+     - 22d073e to 9a2737c
+     - ECO stage to the views; sign-off of the ECO: FAIL on ``electrical`` (port buffers), then PASS
+     - +6.4 (flow's extraction)
+     - 0
+     - +6.1 (flow's extraction)
+     - 0
+     - 0 router
+     - 10,559 um2 of cells
+     - 970 added, 199 removed, 0 moved
+   * - `016 <016_closing_attempt.rst>`_, closing attempt of release 1.1: make signoff of both configurations from an empty build
+     - be53e21 and ``eco/frame_stats/rtl.patch``
+     - 2f0b1da
+     - sign-off of both: SIGNOFF PASS; the saturation run failed to start inside the ECO's make
+     - +11.9
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 10,559 um2 of cells
+     - 71,409 placed
+   * - `017 <017_release_1_1.rst>`_, release 1.1: make signoff of both configurations from an empty build, then --release on each
+     - be53e21 and ``eco/frame_stats/rtl.patch``
+     - f7228dc
+     - sign-off of both: SIGNOFF PASS, and PASS with --release; every own check passed on both layouts
+     - +11.9
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 10,559 um2 of cells
+     - 71,409 placed
 
-``placed.png`` (``make picture``) and ``routed.png`` (``make routed-picture``) are the placement and
-the routed layout of run 013: RAM rows on the north edge with their pin channels, the west and east
-pin bands and the south pins. The power grid is left out of both so that the cells and wires show.
+``placed.png`` (``make picture``) is the placement of run 013, and ``routed.png`` (``make
+routed-picture``) the routed layout of release 1.1 (run 017): RAM rows on the north edge with their
+pin channels, the west and east pin bands and the south pins. The power grid is left out of both so
+that the cells and wires show.
 
 ``make ci`` through ``.ci/run`` from a fresh clone of 2190076 with an empty HOME took 11 minutes
 31 seconds beside run 014: the flow through detailed routing and the ECO, the gate on the routed
@@ -220,6 +254,13 @@ reports, the equivalence of the routed netlist with the RTL, ``signoff run --ear
 DEF, the floorplan, clock, reset and scan checks, the abstract, the hand-off SDC in three of its
 six files, the bad input of each of these and of the instance pitch and the worst-paths list, the
 C model's checks, and the bench.
+
+From release 1.1 ``make ci`` also builds the frame statistics ECO through detailed routing on that
+database, proves its netlist equal to the patched RTL, runs the scan check and the domain bad input
+on it, holds the ``[frozen]`` exceptions to the build, and runs lock, design, bench, coverage and
+mutants for both configurations. Through ``.ci/run`` from a fresh clone of f7228dc with an empty
+HOME it took 20 minutes 41 seconds, beside the closing run of run 017 on the same machine; alone,
+on 9a2737c, it took 14 minutes 31 seconds.
 
 Reproducibility: runs 013 and 014, from the same flow inputs, gave the same final DEF, LEF and
 Liberty byte for byte and the same sign-off figures. The GDS differs in its date stamps alone.

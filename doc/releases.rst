@@ -1,0 +1,33 @@
+Releases
+========
+
+A release is the first commit at which ``make signoff`` from a clean checkout, and ``signoff run
+--release`` on the same build for every sign-off configuration of that commit, give SIGNOFF PASS
+with every project check passing. The commit is named here by its hash, since tags do not travel
+with every clone. Each release's run has a record in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 16 64
+
+   * - Version
+     - Commit
+     - Signed off by
+     - What changed
+   * - 1.0
+     - 2190076
+     - run 014 (and run 013 on 2c7dc00, the same layout)
+     - The first release: the whole macro, RTL frozen at be53e21, signed off flat with
+       ``signoff/tce.toml``. Its layout, views and figures are those of run 013.
+   * - 1.1
+     - f7228dc
+     - run 017 (run 016 on 2f0b1da passed both sign-offs but not every own check)
+     - The frame statistics registers ``FRAME_REUSED`` (0x048) and ``FRAME_SEARCHED`` (0x04C),
+       made as a functional ECO on release 1.0's routed database (``eco/frame_stats/``), signed
+       off with ``signoff/tce_frame_stats.toml``. Release 1.0's RTL, constraints and scripts are
+       unchanged, and ``make signoff`` still builds and signs off release 1.0 first. The scan
+       check now clocks each chain by its own domain.
+
+To build a release, check out its commit into an empty folder and run ``make signoff``. Release
+1.1's build folder holds both layouts: ``build/flow`` is release 1.0's and ``build/frame_stats`` the
+ECO's.
