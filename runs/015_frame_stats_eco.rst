@@ -1,5 +1,5 @@
 Run 015: the frame statistics ECO stage, from the first plan to a clean sign-off
-===============================================================================
+================================================================================
 
 A series of runs of ``make frame-stats`` on the release 1.0 build (``build/flow``, the same
 layout as runs 013 and 014), on commits 22d073e to 9a2737c, at 8 threads. The stage takes the
