@@ -267,6 +267,21 @@ clock gates to a clock port, which must be the chain's clock in the listing.
 It also shifts each chain with only its own clock running and the other
 held low, so a flop of the other domain stops the chain.
 
+The check also counts every flop and latch of the netlist. Each must sit on
+exactly one traced chain whose listed clock is the port its clock pin traces
+to. A flop that is on no chain, or on two, fails by name. There are two
+exceptions. The first is the synchronizer stages that match the
+``scan_excluded`` patterns of the flow settings, which must remain plain
+flops. The second is an unused spare flop. Such a flop must appear as a
+``flop`` row of the layout's spare listing (given with ``--spares``, or
+``SPARE_LISTING`` in make), must have D and SI driven by tie cells, and its
+QN must drive nothing. A listed spare that fails any of these tests has been
+put to use, so it must be on a chain like any other flop. Clock gates are
+part of the clock tree and are not counted. On release 1.1 the check found
+15,049 flops on the chains and the 16 synchronizer flops off scan, with no
+flops left over. Releases 1.0 and 1.1 have no spares and run without a
+listing.
+
 RAM views
 ---------
 

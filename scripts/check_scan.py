@@ -2,9 +2,11 @@
 """Trace every scan chain of a stitched netlist, hold it and its clocks to the chain list, and shift through it.
 
 Usage: check_scan.py --design NETLIST.v|LAYOUT.def --chains scan_chains.txt --out DIR --simulator COMMAND
-Exit 0 when every chain passes, 1 when one fails, 2 when the check can't run.
+                     [--spares SPARE_LISTING.tsv]
+Exit 0 when every chain passes and every flop is accounted for, 1 when one fails, 2 when the check can't run.
 """
 import argparse
+import fnmatch
 import os
 import re
 import subprocess
@@ -13,11 +15,19 @@ import time
 
 CHAINS = 16
 SCAN_FLOP = re.compile(r"SDF[HL]x\d")
+FLOP = re.compile(r"(SDF[HL]|DFF\w*|ASYNC_DFF\w*|DHL|DLL)x\d")
+TIE = re.compile(r"TIE(HI|LO)x")
 BUFFER = re.compile(r"(BUFx|HB\dxp|CKBUF)")
 INVERTER = re.compile(r"(INVx|INVxp|CKINV)")
 CLOCK_GATE = re.compile(r"ICGx\d")
 OUTPUT_PINS = ("Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L")
 SIMULATION_SECONDS = 900
+SETTINGS = "flow/settings.tcl"
+FAULTS_SHOWN = 20
+
+SPARE_COLUMNS = ["name", "master", "function", "cluster", "kind", "x", "y", "inputs", "dont_touch"]
+SPARE_FUNCTIONS = {"inv", "nand2", "nor2", "aoi22", "oai22", "xor2", "xnor2", "buf", "hold", "flop", "tielo", "tiehi"}
+SPARE_KINDS = {"full", "channel", "slvt"}
 
 # Netlist written from a DEF by OpenROAD, with the flow's own LEF list
 DEF_TO_VERILOG = """
@@ -45,7 +55,7 @@ def plain(name):
 
 
 def read_netlist(path):
-    """Instances as name -> (cell, {pin: net}), nets joined by assign statements, and input ports."""
+    """Instances as name -> (cell, {pin: net}), nets joined by assign statements, input and output ports."""
     text = open(path).read()
     text = re.sub(r"//[^\n]*", "", text)
     text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
@@ -56,23 +66,25 @@ def read_netlist(path):
     instances = {}
     aliases = []
     inputs = set()
+    outputs = set()
     pin_pattern = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^\s()]*)\s*\)")
     for statement in body.split(";"):
         statement = statement.strip()
         if not statement:
             continue
         first = statement.split(None, 1)[0]
-        if first == "input":
-            match = re.match(r"input\s+(?:\[(\d+):(\d+)\]\s*)?(.*)$", statement, flags=re.S)
+        if first in ("input", "output"):
+            ports = inputs if first == "input" else outputs
+            match = re.match(first + r"\s+(?:\[(\d+):(\d+)\]\s*)?(.*)$", statement, flags=re.S)
             for name in match.group(3).split(","):
                 name = plain(name.strip())
                 if match.group(1) is None:
-                    inputs.add(name)
+                    ports.add(name)
                     continue
                 low, high = sorted((int(match.group(1)), int(match.group(2))))
-                inputs.update("%s[%d]" % (name, bit) for bit in range(low, high + 1))
+                ports.update("%s[%d]" % (name, bit) for bit in range(low, high + 1))
             continue
-        if first in ("output", "inout", "wire", "reg", "supply0", "supply1"):
+        if first in ("inout", "wire", "reg", "supply0", "supply1"):
             continue
         if first == "assign":
             match = re.match(r"assign\s+(\\\S+|[^\s=]+)\s*=\s*(\\\S+|[^\s;]+)$", statement)
@@ -85,7 +97,7 @@ def read_netlist(path):
             cannot_run("unread statement: " + statement[:80])
         pins = {pin: plain(net) for pin, net in pin_pattern.findall(match.group(3))}
         instances[plain(match.group(2))] = (match.group(1), pins)
-    return instances, aliases, inputs
+    return instances, aliases, inputs, outputs
 
 
 def read_chain_list(path):
@@ -110,14 +122,64 @@ def read_chain_list(path):
     return chains
 
 
+def read_spares(path):
+    """Rows of the layout's spare listing by instance name."""
+    if not os.path.exists(path):
+        cannot_run("no spare listing " + path)
+    spares = {}
+    header_seen = False
+    for number, line in enumerate(open(path), 1):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if not header_seen:
+            if fields != SPARE_COLUMNS:
+                cannot_run("%s:%d: no header row" % (path, number))
+            header_seen = True
+            continue
+        if len(fields) != len(SPARE_COLUMNS):
+            cannot_run("%s:%d: unread row" % (path, number))
+        row = dict(zip(SPARE_COLUMNS, fields))
+        try:
+            float(row["x"]), float(row["y"])
+        except ValueError:
+            cannot_run("%s:%d: unread place %s %s" % (path, number, row["x"], row["y"]))
+        inputs = row["inputs"].split(",") if row["inputs"] else []
+        if (row["function"] not in SPARE_FUNCTIONS or row["kind"] not in SPARE_KINDS
+                or row["dont_touch"] not in ("0", "1")
+                or not all(re.fullmatch(r"\w+=\S+", item) for item in inputs)):
+            cannot_run("%s:%d: unread row" % (path, number))
+        if row["name"] in spares:
+            cannot_run("%s:%d: %s listed twice" % (path, number, row["name"]))
+        spares[row["name"]] = row
+    if not header_seen:
+        cannot_run("%s holds no header row" % path)
+    return spares
+
+
+def read_exclusions(path):
+    """Patterns of the flops that the flow keeps off scan."""
+    if not os.path.exists(path):
+        cannot_run("no " + path)
+    for line in open(path):
+        match = re.match(r"set scan_excluded\s+(.*)$", line.strip())
+        if match:
+            return match.group(1).strip("{}").split()
+    cannot_run("no scan_excluded in " + path)
+
+
 class Netlist:
-    def __init__(self, instances, aliases, inputs):
+    def __init__(self, instances, aliases, inputs, outputs):
         self.instances = instances
         self.inputs = inputs
+        self.outputs = outputs
         self.loads = {}
         self.drivers = {}
         for name, (cell, pins) in instances.items():
             for pin, net in pins.items():
+                # an open pin is written as an empty connection, which joins nothing
+                if not net:
+                    continue
                 self.loads.setdefault(net, []).append((name, pin))
                 if pin in OUTPUT_PINS:
                     self.drivers[net] = (name, pin)
@@ -127,6 +189,30 @@ class Netlist:
             self.loads.setdefault(right, []).append((None, left))
             self.assigned[left] = right
         self.clock_sources = {}
+
+    def source(self, net):
+        seen = set()
+        while net in self.assigned and net not in seen:
+            seen.add(net)
+            net = self.assigned[net]
+        return net
+
+    def spare_use(self, name):
+        """Why a listed spare flop counts as used, or None while it still sits unused with its
+        scan and data inputs on ties and its output open."""
+        cell, pins = self.instances[name]
+        for pin in ("D", "SI"):
+            net = self.source(pins.get(pin, ""))
+            driver = self.drivers.get(net)
+            if not net or driver is None or not TIE.match(self.instances[driver[0]][0]):
+                return "%s on %s, not a tie" % (pin, net or "no net")
+        output = pins.get("QN", "")
+        if output:
+            loads = [load for load in self.loads.get(output, []) if load != (name, "QN")]
+            if loads or output in self.outputs:
+                return "QN drives %s" % ("port " + output if output in self.outputs else
+                                         "%s %s" % (loads[0][0] or "assign", loads[0][1]))
+        return None
 
     def clock_port(self, net):
         """Input port that drives a clock net through buffers, inverters and clock gates, and the
@@ -250,11 +336,14 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--simulator", required=True)
+    parser.add_argument("--spares")
     args = parser.parse_args()
     for path in (args.design, args.chains, "tb/scan_shift_tb.sv"):
         if not os.path.exists(path):
             cannot_run("no " + path)
     os.makedirs(args.out, exist_ok=True)
+    spares = read_spares(args.spares) if args.spares is not None else {}
+    excluded = read_exclusions(SETTINGS)
 
     # Netlist
     netlist = args.design
@@ -272,6 +361,16 @@ def main():
         if status != 0 or not os.path.exists(netlist):
             cannot_run("no netlist from %s (see %s.log)" % (args.design, script))
     design = Netlist(*read_netlist(netlist))
+    for name, (cell, pins) in design.instances.items():
+        if "CLK" in pins and not (FLOP.match(cell) or CLOCK_GATE.match(cell)):
+            cannot_run("%s is a clocked %s, neither a flop nor a clock gate" % (name, cell))
+    spare_flops = {name for name, row in spares.items() if row["function"] == "flop"}
+    for name in sorted(spare_flops):
+        if name not in design.instances:
+            cannot_run("the spare listing names %s, which the netlist lacks" % name)
+        if design.instances[name][0] != spares[name]["master"] or not FLOP.match(spares[name]["master"]):
+            cannot_run("the spare listing has %s as %s, the netlist as %s" % (
+                name, spares[name]["master"], design.instances[name][0]))
     listed = read_chain_list(args.chains)
     if sorted(listed) != list(range(CHAINS)):
         cannot_run("the chain list names chains %s, not 0 to %d" % (sorted(listed), CHAINS - 1))
@@ -316,6 +415,45 @@ def main():
             more = " and %d more" % (len(strays) - 1) if len(strays) > 1 else ""
             problems[chain].append("clock domain: %s%s" % (strays[0], more))
 
+    # Every flop on exactly one chain of its own clock, apart from unused spares and the flow's
+    # exclusions, which must stay plain flops
+    membership = {}
+    for chain in range(CHAINS):
+        for name, _ in traced[chain][0]:
+            membership.setdefault(name, []).append(chain)
+    tally = dict.fromkeys(("on", "kept", "unused", "off", "doubled", "crossed", "excluded"), 0)
+    faults = []
+    for name in sorted(name for name, (cell, _) in design.instances.items() if FLOP.match(cell)):
+        cell, pins = design.instances[name]
+        chains = membership.get(name, [])
+        is_excluded = any(fnmatch.fnmatchcase(name, pattern) for pattern in excluded)
+        if is_excluded and SCAN_FLOP.match(cell):
+            tally["excluded"] += 1
+            faults.append("%s: kept off scan by the flow, but a scan flop (%s)" % (name, cell))
+        elif len(chains) > 1:
+            tally["doubled"] += 1
+            faults.append("%s: on chains %s" % (name, " and ".join(map(str, chains))))
+        elif chains:
+            port, reason = design.clock_port(pins["CLK"]) if pins.get("CLK") else (None, "no clock pin")
+            if port == domains[chains[0]]:
+                tally["on"] += 1
+            else:
+                tally["crossed"] += 1
+                faults.append("%s: on chain %d of %s, clocked from %s" % (
+                    name, chains[0], domains[chains[0]], port or "no port, " + reason))
+        elif is_excluded:
+            tally["kept"] += 1
+        elif name in spare_flops and design.spare_use(name) is None:
+            tally["unused"] += 1
+        elif name in spare_flops:
+            tally["off"] += 1
+            faults.append("%s: used spare off the chains (%s)" % (name, design.spare_use(name)))
+        else:
+            tally["off"] += 1
+            faults.append("%s: off the chains (%s)" % (name, cell))
+    with open(os.path.join(args.out, "flop_faults.txt"), "w") as handle:
+        handle.writelines(fault + "\n" for fault in faults)
+
     # Expected lengths and inversions for the bench; a broken chain gets the list's figures
     expected = os.path.join(args.out, "expected.hex")
     with open(expected, "w") as handle:
@@ -353,8 +491,17 @@ def main():
         "%s %d" % (port or "none", count) for port, count in sorted(ports.items(), key=lambda item: str(item[0]))))
     print("check_scan: %d flops in %d chains, longest %d, shift simulation %s" % (
         sum(len(traced[c][0]) for c in traced), CHAINS, max(len(traced[c][0]) for c in traced), ", ".join(timings)))
+    for fault in faults[:FAULTS_SHOWN]:
+        print("FAIL flop " + fault)
+    if len(faults) > FAULTS_SHOWN:
+        print("FAIL flop: %d more in %s" % (len(faults) - FAULTS_SHOWN, os.path.join(args.out, "flop_faults.txt")))
+    others = [("on two chains", "doubled"), ("on a chain of another clock", "crossed"),
+              ("scan flops among the flow's exclusions", "excluded")]
+    print("check_scan: {:,} flops on chains, {:,} kept off scan by the flow's exclusions, {:,} unused spares, "
+          "{:,} off the chains".format(tally["on"], tally["kept"], tally["unused"], tally["off"])
+          + "".join(", {:,} {}".format(tally[key], text) for text, key in others if tally[key]))
     print("check_scan: %d of %d chains pass" % (CHAINS - failures, CHAINS))
-    return 0 if failures == 0 and passed else 1
+    return 0 if failures == 0 and passed and not faults else 1
 
 
 if __name__ == "__main__":
