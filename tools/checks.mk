@@ -7,7 +7,8 @@ SIM_TOOL ?= poppy
 SIM_THREADS ?= 4
 CHECK_TIMEOUT ?= 900
 
-.PHONY: check-reset check-reset-final check-reset-bad check-scan check-scan-bad check-scan-domain-bad check-views check-views-bad check-targets check-targets-bad
+.PHONY: check-reset check-reset-final check-reset-bad check-scan check-scan-bad check-scan-domain-bad \
+	check-scan-dropped-bad check-scan-spare-used-bad check-views check-views-bad check-targets check-targets-bad
 
 # Kit cell models
 # The kit models its cells in RVT only. The netlists use LVT and SLVT, whose function is the same,
@@ -72,10 +73,13 @@ check-reset-bad: $(BUILD)/synth/tce.v $(CHECKS)/cells/cells.v
 SCAN_DESIGN ?= $(FINAL_NETLIST)
 SCAN_CHAINS ?= $(BUILD)/clock_tree/scan_chains.txt
 SCAN_SIMULATOR = $(SIM_NETLIST) --top scan_shift_tb
+# Spare listing of the layout stage. Releases 1.0 and 1.1 have no spares and leave it empty.
+SPARE_LISTING ?=
+SPARE_OPTION = $(if $(SPARE_LISTING),--spares $(SPARE_LISTING))
 
 check-scan: $(SCAN_DESIGN) $(CHECKS)/cells/cells.v
 	@python3 scripts/check_scan.py --design $(SCAN_DESIGN) --chains $(SCAN_CHAINS) --out $(CHECKS)/scan \
-	    --simulator '$(SCAN_SIMULATOR)'
+	    --simulator '$(SCAN_SIMULATOR)' $(SPARE_OPTION)
 
 # Bad input: chain 3 cut halfway. The check must fail on that chain alone.
 SCAN_BAD := $(CHECKS)/scan_bad
@@ -84,7 +88,7 @@ check-scan-bad: $(SCAN_DESIGN) $(CHECKS)/cells/cells.v
 	rm -rf $(SCAN_BAD) && mkdir -p $(SCAN_BAD)
 	python3 tests/cases/scan_cut_chain.py $(SCAN_DESIGN) $(SCAN_CHAINS) 3 $(SCAN_BAD)/cut$(suffix $(SCAN_DESIGN))
 	@python3 scripts/check_scan.py --design $(SCAN_BAD)/cut$(suffix $(SCAN_DESIGN)) --chains $(SCAN_CHAINS) \
-	    --out $(SCAN_BAD) --simulator '$(SCAN_SIMULATOR)' > $(SCAN_BAD)/check.log; status=$$?; cat $(SCAN_BAD)/check.log; \
+	    --out $(SCAN_BAD) --simulator '$(SCAN_SIMULATOR)' $(SPARE_OPTION) > $(SCAN_BAD)/check.log; status=$$?; cat $(SCAN_BAD)/check.log; \
 	if [ $$status -eq 1 ] && grep -q '^ *3 .* FAIL' $(SCAN_BAD)/check.log && grep -q '15 of 16 chains pass' $(SCAN_BAD)/check.log; \
 	then echo "check-scan-bad: the cut chain fails, as it must"; \
 	else echo "check-scan-bad: the check ended with $$status on a cut chain"; exit 1; fi
@@ -99,12 +103,47 @@ check-scan-domain-bad: $(SCAN_DESIGN) $(CHECKS)/cells/cells.v
 	python3 tests/cases/scan_cross_domain.py $(SCAN_DESIGN) $(SCAN_CHAINS) 5 0 \
 	    $(SCAN_DOMAIN_BAD)/crossed$(suffix $(SCAN_DESIGN)) $(SCAN_DOMAIN_BAD)/scan_chains.txt
 	@python3 scripts/check_scan.py --design $(SCAN_DOMAIN_BAD)/crossed$(suffix $(SCAN_DESIGN)) \
-	    --chains $(SCAN_DOMAIN_BAD)/scan_chains.txt --out $(SCAN_DOMAIN_BAD) --simulator '$(SCAN_SIMULATOR)' \
+	    --chains $(SCAN_DOMAIN_BAD)/scan_chains.txt --out $(SCAN_DOMAIN_BAD) --simulator '$(SCAN_SIMULATOR)' $(SPARE_OPTION) \
 	    > $(SCAN_DOMAIN_BAD)/check.log; status=$$?; cat $(SCAN_DOMAIN_BAD)/check.log; \
 	if [ $$status -eq 1 ] && grep -q '^ *0 apb_pclk .* FAIL clock domain: .* clocked from clk, listed apb_pclk; shift on apb_pclk alone' \
 	        $(SCAN_DOMAIN_BAD)/check.log && grep -q '15 of 16 chains pass' $(SCAN_DOMAIN_BAD)/check.log; \
 	then echo "check-scan-domain-bad: chain 0 fails on the clk flop, as it must"; \
 	else echo "check-scan-domain-bad: the check ended with $$status on a chain that crosses clocks"; exit 1; fi
+
+# Bad input: the flop halfway along chain 7 bypassed, its scan input tied, and the chain list
+# rewritten to match. Every chain passes, and the flop must fail as off the chains. Netlists only.
+SCAN_DROPPED_BAD := $(CHECKS)/scan_dropped_bad
+
+check-scan-dropped-bad: $(SCAN_DESIGN) $(CHECKS)/cells/cells.v
+	rm -rf $(SCAN_DROPPED_BAD) && mkdir -p $(SCAN_DROPPED_BAD)
+	python3 tests/cases/scan_dropped_flop.py $(SCAN_DESIGN) $(SCAN_CHAINS) 7 $(SCAN_DROPPED_BAD)/dropped.v \
+	    $(SCAN_DROPPED_BAD)/scan_chains.txt | tee $(SCAN_DROPPED_BAD)/case.log
+	@python3 scripts/check_scan.py --design $(SCAN_DROPPED_BAD)/dropped.v --chains $(SCAN_DROPPED_BAD)/scan_chains.txt \
+	    --out $(SCAN_DROPPED_BAD) --simulator '$(SCAN_SIMULATOR)' $(SPARE_OPTION) > $(SCAN_DROPPED_BAD)/check.log; \
+	status=$$?; cat $(SCAN_DROPPED_BAD)/check.log; \
+	flop=$$(sed -n 's/^scan_dropped_flop: .* bypassed: //p' $(SCAN_DROPPED_BAD)/case.log); \
+	if [ $$status -eq 1 ] && [ -n "$$flop" ] && grep -qF "FAIL flop $$flop: off the chains (" $(SCAN_DROPPED_BAD)/check.log \
+	        && grep -q '16 of 16 chains pass' $(SCAN_DROPPED_BAD)/check.log; \
+	then echo "check-scan-dropped-bad: the bypassed flop fails as off the chains, as it must"; \
+	else echo "check-scan-dropped-bad: the check ended with $$status on a bypassed flop"; exit 1; fi
+
+# Bad input: a spare flop with a live net on D and no place on a chain. With a spare listing the
+# first listed spare flop is used; without one a spare flop is added with a one-row listing.
+# The check must fail naming it as a used spare, with every chain passing. Netlists only.
+SCAN_SPARE_BAD := $(CHECKS)/scan_spare_used_bad
+
+check-scan-spare-used-bad: $(SCAN_DESIGN) $(CHECKS)/cells/cells.v
+	rm -rf $(SCAN_SPARE_BAD) && mkdir -p $(SCAN_SPARE_BAD)
+	python3 tests/cases/scan_spare_used.py $(SCAN_DESIGN) $(SCAN_CHAINS) $(SCAN_SPARE_BAD)/used.v \
+	    $(SCAN_SPARE_BAD)/spares.tsv $(SPARE_LISTING) | tee $(SCAN_SPARE_BAD)/case.log
+	@python3 scripts/check_scan.py --design $(SCAN_SPARE_BAD)/used.v --chains $(SCAN_CHAINS) --out $(SCAN_SPARE_BAD) \
+	    --simulator '$(SCAN_SIMULATOR)' --spares $(SCAN_SPARE_BAD)/spares.tsv > $(SCAN_SPARE_BAD)/check.log; \
+	status=$$?; cat $(SCAN_SPARE_BAD)/check.log; \
+	spare=$$(sed -n 's/^scan_spare_used: .* used: \([^,]*\),.*/\1/p' $(SCAN_SPARE_BAD)/case.log); \
+	if [ $$status -eq 1 ] && [ -n "$$spare" ] && grep -qF "FAIL flop $$spare: used spare off the chains (D on " \
+	        $(SCAN_SPARE_BAD)/check.log && grep -q '16 of 16 chains pass' $(SCAN_SPARE_BAD)/check.log; \
+	then echo "check-scan-spare-used-bad: the used spare fails as off the chains, as it must"; \
+	else echo "check-scan-spare-used-bad: the check ended with $$status on a used spare"; exit 1; fi
 
 # Timing views against flat timing of the layout with its parasitics, one corner a session
 VIEW_DIR ?= $(BUILD)/views
