@@ -59,6 +59,9 @@ BAD_RUN_queue_extra_read := workload
 BAD_ERROR_queue_extra_read := queue RAM reads for
 BAD_RUN_settings_apply_kept := reset_apb
 BAD_ERROR_settings_apply_kept := frame 10 tag
+BAD_CASES += status_reset_waiting
+BAD_RUN_status_reset_waiting := reset_apb
+BAD_ERROR_status_reset_waiting := APB reset in a STATUS read of frame 2. APB read of 000
 BAD_RUN_settings_request_lost := reset_apb
 BAD_ERROR_settings_request_lost := frame 11 tag
 BAD_RUN_settings_release_skipped := reset_core

@@ -1138,6 +1138,22 @@ module tce_tb;
     hold_egress = 0;
     apb_expect(ADDR_ID, ID_VALUE, 0, "ID in the first cycle after APB reset", 1);
     check_registers("registers after APB reset");
+    apb_reset_in_status_read(f);
+  endtask
+
+  // An APB reset in the first enable cycle of a STATUS read, while the
+  // handshake still waits for the core. The reset must drop the handshake,
+  // or its late answer ends one of the accesses after the release.
+  task automatic apb_reset_in_status_read(input int f);
+    stage = $sformatf("APB reset in a STATUS read of frame %0d", f);
+    @(negedge apb_pclk);
+    apb_drive(1'b1, 1'b0, 1'b0, ADDR_STATUS, 32'h0);
+    @(posedge apb_pclk);
+    @(negedge apb_pclk);
+    apb_drive(1'b1, 1'b1, 1'b0, ADDR_STATUS, 32'h0);
+    apb_reset_pulse(0, 1);
+    apb_expect(ADDR_ID, ID_VALUE, 0, "ID in the first cycle after APB reset", 1);
+    check_registers("registers after APB reset in a STATUS read");
   endtask
 
   // STATUS
