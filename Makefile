@@ -23,6 +23,7 @@ export FLOW_LIBERTY_FAST := $(call liberty_at,FF)
 include tools/tools.mk
 include tools/checks.mk
 include eco/frame_stats/frame_stats.mk
+include eco/spares/spares.mk
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
@@ -50,6 +51,8 @@ endef
 # Synthesis
 synth: $(BUILD)/synth/tce.v
 
+# A build of the spare cells takes release 1.1's netlist instead (eco/spares/spares.mk).
+ifndef SPARES_START
 $(BUILD)/synth/inputs.sum: $(RTL_FILES) $(SDC_ALL) tools/synth.tcl FORCE
 	$(stamp)
 
@@ -58,6 +61,7 @@ $(BUILD)/synth/tce.v: $(BUILD)/synth/inputs.sum
 	$(SYNTHESIZE) $(BUILD)/synth $(SDC_FUNC) $(THREADS) $(RTL_FILES) > $(BUILD)/synth/log.txt 2>&1 \
 	    || { tail -20 $(BUILD)/synth/log.txt; exit 1; }
 	grep -E 'cells|registers|area' $(BUILD)/synth/results.txt
+endif
 
 # Cell count of each unit, from a second build that keeps the modules; for the report only
 synth-units: $(BUILD)/synth_units/cells_by_module.txt
@@ -142,11 +146,11 @@ $(BUILD)/route/routed.def: $(BUILD)/route/inputs.sum
 	$(call layout_stage,flow/route.tcl,$(@D),$(BUILD)/clock_tree/clock_tree.odb,slow fast)
 	cat $(@D)/summary.txt
 
-# ECO on the routed database. A build of the frame statistics takes its own ECO stage instead,
-# on the final database of the release build that RELEASE_BUILD names.
+# ECO on the routed database. A build of the frame statistics or of the spare cells takes its own
+# stage instead, on the final database of the build that RELEASE_BUILD or SPARES_START names.
 eco: $(BUILD)/eco/final.def
 
-ifndef RELEASE_BUILD
+ifeq ($(RELEASE_BUILD)$(SPARES_START),)
 $(BUILD)/eco/inputs.sum: $(BUILD)/route/routed.def flow/eco.tcl flow/route_report.tcl flow/setup.tcl flow/settings.tcl $(SDC_ALL) $(wildcard tools/hooks/*.tcl) flow/ports.tcl FORCE
 	$(stamp)
 
@@ -377,6 +381,56 @@ check-reports-bad:
 	status=$$?; if [ $$status -eq 1 ]; then echo "check-reports-bad: the check failed, as it must"; \
 	else echo "check-reports-bad: the check ended with $$status on reports that break it"; exit 1; fi
 
+# Spare cells of the final layout, against the stage's listing and the plan's clusters. Without a
+# listing the layout must hold no spares at all, as in releases 1.0 and 1.1.
+.PHONY: check-spares check-spares-load-bad check-spares-xor-bad check-spares-channel-bad
+SPARE_DEF ?= $(BUILD)/eco/final.def
+SPARE_LISTING ?=
+SPARE_CLUSTERS ?=
+SPARE_PLAN ?= eco/spares/plan.py
+SPARE_CHECK = python3 scripts/check_spares.py --clusters $(SPARE_CLUSTERS) --plan $(SPARE_PLAN)
+
+check-spares: $(SPARE_DEF)
+	@python3 scripts/check_spares.py --def $< --spares $(or $(SPARE_LISTING),none) \
+	    $(if $(SPARE_LISTING),--clusters $(SPARE_CLUSTERS) --plan $(SPARE_PLAN)) --out $(CHECKS)/spares
+
+# Bad inputs, each made from the good layout and listing. The check must give the new failures
+# that the generator writes to expected, and none beyond them and those of the good inputs.
+SPARES_BAD := $(CHECKS)/spares_bad
+
+# $(1) case
+define spares_bad
+	@[ -n "$(SPARE_LISTING)" ] && [ -n "$(SPARE_CLUSTERS)" ] \
+	    || { echo "check-spares-$(1)-bad: SPARE_LISTING and SPARE_CLUSTERS must name the good listing and clusters"; exit 2; }
+	rm -rf $(SPARES_BAD)/$(1) && mkdir -p $(SPARES_BAD)/$(1)
+	python3 tests/cases/spares_$(1)_bad.py $(SPARE_DEF) $(SPARE_LISTING) $(SPARES_BAD)/$(1)
+	@$(SPARE_CHECK) --def $(SPARE_DEF) --spares $(SPARE_LISTING) > $(SPARES_BAD)/$(1)/good.log; \
+	[ $$? -ne 2 ] || { cat $(SPARES_BAD)/$(1)/good.log; exit 1; }
+	@$(SPARE_CHECK) --def $(SPARES_BAD)/$(1)/final.def --spares $(SPARES_BAD)/$(1)/spares.txt --out $(SPARES_BAD)/$(1) \
+	    > $(SPARES_BAD)/$(1)/check.log; status=$$?; cd $(SPARES_BAD)/$(1); \
+	grep '^FAIL' good.log | sort > good.failed; grep '^FAIL' check.log | sort | comm -13 good.failed - > new.failed; \
+	cat new.failed; tail -1 check.log; \
+	missing=$$(while read -r pattern; do grep -Eq "$$pattern" new.failed || echo "$$pattern"; done < expected); \
+	if [ $$status -eq 1 ] && [ -z "$$missing" ] && ! grep -Evq -f expected new.failed; \
+	then echo "check-spares-$(1)-bad: the check fails for its own reason, as it must"; \
+	else echo "check-spares-$(1)-bad: the check ended with $$status, without '$$missing' or with other new failures"; exit 1; fi
+endef
+
+check-spares-load-bad: $(SPARE_DEF)
+	$(call spares_bad,load)
+
+check-spares-xor-bad: $(SPARE_DEF)
+	$(call spares_bad,xor)
+
+# Every register that the generator finds well out of reach without the cluster must be named.
+check-spares-channel-bad: $(SPARE_DEF)
+	$(call spares_bad,channel)
+	@cd $(SPARES_BAD)/channel && sed -n 's/^beyond reach: \(.*\) at .*/\1/p' report.txt | sort > beyond.txt \
+	    && sort far.txt | comm -23 - beyond.txt > unnamed.txt; \
+	if [ -s unnamed.txt ]; then echo "check-spares-channel-bad: registers of the channel not named beyond reach:"; \
+	    head unnamed.txt; exit 1; fi; \
+	echo "check-spares-channel-bad: the $$(wc -l < far.txt) registers of the channel are named beyond reach, as they must be"
+
 # Equivalence with the RTL, of the synthesized and of the routed netlist
 equiv: $(BUILD)/equiv/pass
 equiv-routed: $(BUILD)/equiv_routed/pass
@@ -389,12 +443,14 @@ early: $(BUILD)/place/placed.def
 ci: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 	signoff run signoff/tce_frame_stats.toml --only lock,design,bench,coverage,mutants --out $(FRAME_STATS)/signoff_bench
+	signoff run signoff/tce_spares.toml --only lock,design,bench,coverage,mutants --out $(SPARES)/signoff_bench
 
 # The hand-off SDC is loaded in the functional mode at SS and FF and in the shift mode at SS.
 ci-flow: eco check-reports check-reports-bad equiv-routed early check-floorplan check-floorplan-bad \
-	check-clock check-clock-bad check-reset check-reset-bad check-scan check-scan-bad check-scan-domain-bad model-check \
-	check-lef check-lef-bad check-pitch-bad check-handoff-sdc-func_ss check-handoff-sdc-func_ff \
-	check-handoff-sdc-shift_ss check-handoff-sdc-bad worst-paths-bad ci-frame-stats
+	check-clock check-clock-bad check-reset check-reset-bad check-scan check-scan-bad check-scan-domain-bad \
+	check-scan-dropped-bad check-scan-spare-used-bad model-check check-lef check-lef-bad check-pitch-bad \
+	check-handoff-sdc-func_ss check-handoff-sdc-func_ff check-handoff-sdc-shift_ss check-handoff-sdc-bad worst-paths-bad ci-frame-stats \
+	ci-spares
 
 # The C model's own checks, and the faults they must catch
 model-check:
@@ -403,7 +459,8 @@ model-check:
 # Sign-off: every result from the RTL to GDS and the views, the whole sign-off command, and the
 # project's own checks. All of them run, and the target fails if one does.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-# The release build's sign-off is followed by the frame statistics ECO's, which makes its own build.
+# The release build's sign-off is followed by the frame statistics ECO's and the spare cells', each
+# of which makes its own build.
 SIGNOFF_CONFIG ?= signoff/tce.toml
 SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
@@ -414,7 +471,8 @@ OWN_CHECK_JOBS ?= 3
 
 signoff: flow views $(SIGNOFF_NEXT_INPUTS)
 	status=0; signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k -j $(OWN_CHECK_JOBS) $(OWN_CHECKS) || status=1; $(SIGNOFF_NEXT) || status=1; exit $$status
+	$(MAKE) -k -j $(OWN_CHECK_JOBS) $(OWN_CHECKS) || status=1; $(SIGNOFF_NEXT) || status=1; \
+	$(SIGNOFF_LAST) || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)
