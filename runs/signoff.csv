@@ -41,3 +41,24 @@ tce_frame_stats,setup_slack_ns,0.01189
 tce_frame_stats,synth_cells,64475
 tce_frame_stats,timed_endpoints,62418
 tce_frame_stats,wire_length_um,369188
+tce_spares,bench_frame_barrier_apply_cycles,335
+tce_spares,bench_lanes,8
+tce_spares,bench_reuse_cycles_per_block,8
+tce_spares,bench_reuse_fill_cycles,19
+tce_spares,bench_reuse_latency_cycles,19
+tce_spares,bench_search_cycles_per_block,16
+tce_spares,bench_search_fill_cycles,57
+tce_spares,cell_area_um2,10724.8
+tce_spares,core_area_um2,21163.9
+tce_spares,die_area_um2,21836.3
+tce_spares,excepted_endpoints,2501
+tce_spares,exceptions,17
+tce_spares,hold_slack_ns,0.003116
+tce_spares,max_delays_ns,6.6734
+tce_spares,period_ns,0.6734
+tce_spares,power_mw,66.0492
+tce_spares,search_lane_cycles_per_block,128
+tce_spares,setup_slack_ns,0.011652
+tce_spares,synth_cells,64475
+tce_spares,timed_endpoints,62418
+tce_spares,wire_length_um,371171

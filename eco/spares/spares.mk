@@ -37,7 +37,7 @@ ifdef SPARES_START
 # The release flow's targets, on the spare layout
 SIGNOFF_CONFIG := signoff/tce_spares.toml
 SIGNOFF_NEXT := true
-FLOW_TARGETS := eco spares-picture check-floorplan check-clock
+FLOW_TARGETS := eco $(BUILD)/synth/tce.v spares-picture check-floorplan check-clock
 FLOORPLAN_DEF := $(BUILD)/eco/final.def
 CLOCK_ARRIVALS := $(BUILD)/eco/clock_arrivals.tsv
 SCAN_CHAINS := $(BUILD)/eco/scan_chains.txt
@@ -59,6 +59,13 @@ $(BUILD)/eco/spares.png: $(BUILD)/eco/final.def eco/spares/picture.tcl eco/spare
 
 $(BUILD)/eco/clock_arrivals.tsv $(BUILD)/eco/scan_chains.txt $(BUILD)/eco/spares.txt $(BUILD)/plan/clusters.tsv: \
 	$(BUILD)/eco/final.def ;
+
+# The spare listing goes out with the views, for the fix that uses a spare.
+views: $(BUILD)/views/spares.txt
+
+$(BUILD)/views/spares.txt: $(BUILD)/eco/spares.txt
+	mkdir -p $(@D)
+	cp $< $@
 
 # The netlist of release 1.1's synthesis, since the RTL is the same
 $(BUILD)/synth/tce.v: $(SPARES_START)/synth/tce.v
