@@ -4,11 +4,13 @@ Design review
 The plan was read before any design work by working concrete cases through
 it, and a fault was kept only where a failing case showed it. A second
 reading of the control design added DR-12 to DR-15. The frame statistics
-change of release 1.1 was given the same reading, which added DR-16 to DR-20.
+change of release 1.1 was given the same reading, which added DR-16 to DR-20,
+and so was the spare cell plan of release 1.2, which added DR-21 to DR-25.
 Every finding was accepted. The specification and the RTL carry the fixes of
 DR-1 to DR-15, and the documents and the RTL of release 1.1 those of DR-16,
 DR-17, DR-19 and DR-20, and the layout ECO of release 1.1 (``eco/frame_stats``)
-that of DR-18. The runs named below are runs of the testbench (``tb/``, and for
+that of DR-18. The spare stage of release 1.2 (``eco/spares``) carries the
+fixes of DR-21 to DR-25. The runs named below are runs of the testbench (``tb/``, and for
 DR-16 to DR-20 its release 1.1 patch), and the figures come from its workload
 run.
 
@@ -243,6 +245,81 @@ run.
        error is pending, sees ``apb_pslverr``, and reads the error as 1
        afterwards. ``apply`` checks that the write ends without wait states
        and changes nothing.
+   * - DR-21
+     - Spare flops with CLK and SE tied. The clock trace stops at a tie
+       cell, the scan-enable trace finds SE pins off the ``scan_en`` tree,
+       and the parent's timing and the hand-off SDC check list unclocked
+       registers. A fix that later hangs a spare flop on a clock leaf moves
+       that leaf's arrival against +3.3 ps of FF hold, and no clock buffer
+       can be added in metal.
+     - high
+     - Each spare flop's CLK joins a ``clk`` leaf whose registers keep 20 ps
+       of setup and 10 ps of hold slack at D, SI and Q on release 1.1's
+       parasitics, at most three to a leaf, and its SE joins the nearest
+       ``scan_en`` net. Only D and SI are tied.
+     - ``make check-clock`` (the spare flops among the sinks),
+       ``make check-spares`` (CLK traced to ``clk``, SE to ``scan_en``) and
+       ``make check-handoff-sdc`` on the 1.2 layout. Sign-off ``frozen``
+       lists the 112 spare flops as the only change to the clock tree, and
+       ``slack`` gives setup and hold at every corner beside release 1.1's
+       (run 019).
+   * - DR-22
+     - The incremental route moves neighbours. The router reroutes untouched
+       nets and clock trunks (1,763 nets in release 1.1), while the frozen
+       netlist allows no repair, so a moved trunk or neighbour can push FF
+       hold (+3.3 ps) or SS setup (+11.9 ps) below zero and shift the clock
+       latency that the views state.
+     - high
+     - In a session of its own, every other net becomes special with its
+       wiring as fixed shapes, the router routes the spare nets and the
+       joined leaves and scan enables alone, and their wiring goes back into
+       the patched layout. A spot where the held wiring shuts in a spare's
+       pin or leaves a violation is avoided and the plan is made again.
+       Under ``[frozen]`` every layer from M1 to M9 is held, with the routed
+       nets as the only exceptions, and ``nets_rerouted`` is capped at the
+       plan's count.
+     - Sign-off ``frozen`` (every layer) and ``goals`` (459 nets routed
+       against a cap of 459), ``slack`` at every corner, and
+       ``make check-views`` with the latencies of the views against flat
+       timing (run 019).
+   * - DR-23
+     - No clusters reach the RAM channels. The channels of 33.6 to 42 um run
+       the macro's height and hold the RAM pin registers and the worst FF
+       hold path, about 40 um from any cluster outside the RAM rows.
+     - medium
+     - Channel clusters stand in every channel from just above the
+       soft-blocked mouth up to the registers at the top, and the 20 um rule
+       is measured over every start register.
+     - ``make check-spares`` measures every start register's distance to a
+       full or channel cluster (furthest 18.45 um in the plan), and
+       ``make check-spares-channel-bad`` (a channel cluster removed) must
+       fail on that channel's registers, in CI.
+   * - DR-24
+     - Spares excused by name. A later fix wires a spare flop into logic and
+       leaves it off the chains, and the scan check and the structure
+       ``[[allow]]`` still call it a spare, so the macro holds a working
+       register outside scan.
+     - high
+     - A flop counts as a spare only while D and SI are on a tie and QN is
+       open. Every other flop must be on exactly one chain of its own
+       clock's domain, and only the unused spares are listed under
+       ``[[allow]]``.
+     - ``make check-scan`` counts every flop, with two bad inputs in CI on
+       the 1.1 and 1.2 layouts: ``check-scan-spare-used-bad`` (a used spare
+       off the chains) and ``check-scan-dropped-bad`` (a start flop taken
+       off its chain).
+   * - DR-25
+     - The mix does not fit the margins. A fix on a colour conversion, reuse
+       or candidate path (about 10 ps) can't afford an LVT x1 stage and a
+       40 um detour, metal can't change a threshold, and a spare flop that
+       joins a chain needs a hold delay at FF that no cluster held.
+     - medium
+     - SLVT x2 clusters stand on a 10 um grid over those three units, and
+       every full cluster holds two hold delay cells of the flow's own type
+       (one in a channel cluster).
+     - The spare listing and ``make check-spares`` count functions by
+       cluster kind and unit, and run 019 gives the SLVT share and the power
+       beside release 1.1's.
 
 The same reading found that the tag is opaque and that no rule bounds the
 length of a frame, so the frame statistics counts saturate at all ones

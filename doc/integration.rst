@@ -282,6 +282,57 @@ part of the clock tree and are not counted. On release 1.1 the check found
 flops left over. Releases 1.0 and 1.1 have no spares and run without a
 listing.
 
+Spare cells
+-----------
+
+Release 1.2 adds spare cells to release 1.1's final layout, so that later
+fixes can be made in the metal layers alone. The spares stand in clusters of
+three kinds. Full clusters cover the core on a staggered grid, channel
+clusters sit in the channels between the RAMs, and SLVT clusters sit over the
+colour conversion, the reuse refit and the candidate stage. A spare is named
+``spare_<cluster>_<function><n>`` after its cluster (such as ``c05_11``), and
+the layout stage lists every spare with its master, place, input nets and
+``dont_touch`` flag.
+
+``make check-spares`` holds the final DEF to that listing and to the plan's
+clusters. Its rules are these:
+
+* Every planned cluster is in the layout with its kind, and no other. Each
+  holds the functions, counts and masters of its kind's mix, so the gates of
+  an SLVT cluster are SLVT, and all other spares and every tie cell are LVT.
+  Used spares count in the mix.
+* Every cell of a cluster lies within 6 um (Manhattan) of the mean of its
+  cells' centres.
+* Every start register, that is every flop of the layout that is not a listed
+  spare, lies within 20 um (Manhattan) of the centre of a full or channel
+  cluster.
+* An unused spare gate has its inputs on its own cluster's TIEHI (NAND2 and
+  AOI22) or TIELO (the others) and its output open. An unused spare flop has D
+  and SI on the cluster's TIELO and QN open. Its clock pin must trace back
+  through buffers, inverters and clock gates to ``clk`` on the leaf and gate
+  that the listing gives, and SE must trace back to ``scan_en`` through
+  buffers and an even number of inverters. A tie cell drives spares of its
+  own cluster only.
+* A flop whose D or SI has left the tie, or whose QN drives a load, is a used
+  spare, and so is a gate that drives a load with an input off the ties. The
+  check lists used spares by name, and the scan check must then find them on
+  a chain. A gate that drives a load with all its inputs still on ties fails.
+* Every listed spare is in the layout with its listed master, its place
+  within 0.01 um, its listed input nets and ``dont_touch`` set to 1. A
+  ``spare_`` instance outside the listing fails, and so does any other cell
+  whose inputs are all on tie cells and whose outputs are all open.
+
+The check prints the count of each function by cluster kind, with the SLVT
+clusters split by unit, and ends with a summary line giving the furthest
+register and the widest cluster. With no listing (``SPARE_LISTING`` empty)
+it checks a release without spares, as 1.0 and 1.1 are, and passes only if
+it finds no ``spare_`` instance and no spare-like cell. Three bad inputs are
+made from a good layout and listing, and each must fail for its own reason.
+``make check-spares-load-bad`` connects an unused NAND2 to a start gate,
+``check-spares-xor-bad`` takes the XOR2 out of a full cluster and
+``check-spares-channel-bad`` takes out a whole channel cluster, which must
+leave the registers of that channel beyond reach.
+
 RAM views
 ---------
 

@@ -395,6 +395,14 @@ frame's first block out until the close. While a frame is open, reads return
 the previous frame's pair, also while its last blocks wait on a low
 ``enc_tready`` or drain from the search queue.
 
+The pipeline never registers a decision in the closing cycle. The copy of a
+block's decision comes in cycle 15 of the reuse path and the close in cycle 20
+at the earliest, one cycle after the frame's last beat, while the next frame's
+first block is taken no earlier than the cycle after the close, so its copy
+comes at least 16 cycles after it. The testbench asserts this in every run of
+``make -C tb``, and its runs come as close as 5 cycles before a close and 16
+after it.
+
 A 3840 x 2160 frame has 518,400 blocks, well inside 21 bits. The tag is
 opaque, though, and no rule bounds the number of blocks between two
 ``pix_tlast``, so each count saturates at all ones (2,097,151) instead of
@@ -649,6 +657,61 @@ macro. The channel carries the 497 ``pix_``, ``hist_`` and ``enc_`` nets out
 on M5 and M7, for which it needs at least 19.20 um, and the frame sideband
 crosses it on straight M4 wires from ``frame_out[i]`` to ``frame_in[i]``. The
 integration notes derive both figures.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the macro carries spare cells for fixes in the metal and
+via layers alone. They stand in sites that fill held in release 1.1, in
+clusters of three kinds, and every start cell keeps its place.
+
+=========  ========================================================  ========
+Kind       Cells                                                     Clusters
+=========  ========================================================  ========
+Full       2 INVx2, 2 NAND2x1, 2 NOR2x1, AOI22x1, OAI22x1, XOR2x1,   48
+           XNOR2x1, BUFx2, 2 HB1xp67, 2 SDFHx1, TIELOx1, TIEHIx1
+Channel    INVx2, NAND2x1, NOR2x1, BUFx2, HB1xp67, SDFHx1, TIELOx1,  16
+           TIEHIx1
+SLVT       INVx2, NAND2x2, NOR2x2 and BUFx2 in SLVT, TIELOx1,        100
+           TIEHIx1
+=========  ========================================================  ========
+
+All full and channel spares are LVT, as most of the logic is, and the hold
+delay cell and scan flop are the flow's own. Full clusters stand on a
+staggered grid whose points are 18 um apart along each diagonal, so that no
+place in the open core is further than 18 um from a point. A point that falls
+on a RAM, in a channel or where the free sites can't take the cluster within
+4.5 um moves up to 10 um, and a register that is then left further than
+18.5 um away gets a cluster of its own. The channels between the RAMs take
+channel clusters from just above their soft-blocked mouths up to the RAM
+pin registers at the top. The 1.5 um kept below the 20 um limit allows for
+the spread of a cluster's cells round its point. Every start register then
+lies within 18.5 um of a full or channel cluster. SLVT clusters stand on a
+10 um grid wherever a square holds ten or more registers of the colour
+conversion, the reuse refit or the candidate stage, because a metal-only fix
+can't change a cell's threshold and those units hold the tightest setup paths.
+
+A spare gate's inputs sit on its own cluster's ties (NAND2 and AOI22 on
+TIEHI, the rest on TIELO) and its output is open. A spare flop has D and SI
+on the TIELO and QN open, while its CLK is on a ``clk`` leaf and its SE on the
+nearest ``scan_en`` net, so that using it changes no clock leaf. A leaf takes
+spare flops only if every register on it keeps 20 ps of setup and 10 ps of
+hold slack at D, SI and Q on release 1.1's parasitics, and it takes three at
+most. A leaf behind a clock gate counts 10 um further than a free-running one.
+
+=========================================  =========
+Figure (plan of release 1.2)               Value
+=========================================  =========
+Spare cells, ties included                 1,544
+Share of release 1.1's 71,420 cells        2.2%
+Tie cells                                  328
+Spare flops                                112
+Furthest start register from a cluster     18.45 um
+``clk`` leaves joined (of 159 eligible)    55
+Spare flops behind a clock gate            56
+``scan_en`` nets joined                    76
+Nets to route (new and joined)             459
+=========================================  =========
 
 
 Clocking and power
