@@ -218,6 +218,8 @@ def read_table(path, columns):
 def load_plan(path):
     if not os.path.isfile(path):
         raise CannotRun("no spare plan at " + path)
+    # The planner's folder is part of the source tree, so no bytecode goes there.
+    sys.dont_write_bytecode = True
     spec = importlib.util.spec_from_file_location("spare_plan", path)
     plan = importlib.util.module_from_spec(spec)
     spec.loader.exec_module(plan)
