@@ -25,7 +25,7 @@ SIMULATION_SECONDS = 900
 SETTINGS = "flow/settings.tcl"
 FAULTS_SHOWN = 20
 
-SPARE_COLUMNS = ["name", "master", "function", "cluster", "kind", "x", "y", "inputs", "dont_touch"]
+SPARE_COLUMNS = ["name", "master", "function", "cluster", "kind", "x", "y", "inputs", "dont_touch", "leaf", "gate"]
 SPARE_FUNCTIONS = {"inv", "nand2", "nor2", "aoi22", "oai22", "xor2", "xnor2", "buf", "hold", "flop", "tielo", "tiehi"}
 SPARE_KINDS = {"full", "channel", "slvt"}
 

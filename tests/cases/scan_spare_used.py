@@ -14,7 +14,7 @@ import sys
 sys.dont_write_bytecode = True
 from scan_dropped_flop import fail, pin_span, read_rows, rewire
 
-SPARE_COLUMNS = "name\tmaster\tfunction\tcluster\tkind\tx\ty\tinputs\tdont_touch\n"
+SPARE_COLUMNS = "name\tmaster\tfunction\tcluster\tkind\tx\ty\tinputs\tdont_touch\tleaf\tgate\n"
 ADDED_CLUSTER = "c00_00"
 
 
@@ -69,7 +69,8 @@ def main():
         handle.write("# The netlist gives no place, so the spare is listed at the origin.\n")
         handle.write(SPARE_COLUMNS)
         inputs = ",".join("%s=%s" % (pin, plain(net)) for pin, net in sorted(pins.items()))
-        handle.write("\t".join([spare, master, "flop", ADDED_CLUSTER, "full", "0.000", "0.000", inputs, "1"]) + "\n")
+        handle.write("\t".join([spare, master, "flop", ADDED_CLUSTER, "full", "0.000", "0.000", inputs, "1",
+                                 plain(pins["CLK"]), "-"]) + "\n")
     print("scan_spare_used: spare added and used: %s, D on %s" % (spare, plain(live)))
 
 
