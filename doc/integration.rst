@@ -285,14 +285,54 @@ listing.
 Spare cells
 -----------
 
-Release 1.2 adds spare cells to release 1.1's final layout, so that later
-fixes can be made in the metal layers alone. The spares stand in clusters of
-three kinds. Full clusters cover the core on a staggered grid, channel
-clusters sit in the channels between the RAMs, and SLVT clusters sit over the
-colour conversion, the reuse refit and the candidate stage. A spare is named
-``spare_<cluster>_<function><n>`` after its cluster (such as ``c05_11``), and
-the layout stage lists every spare with its master, place, input nets and
-``dont_touch`` flag.
+Release 1.2 adds 1,544 spare cells to release 1.1's final layout, so that a
+later fix can be made in the metal and via layers alone. They take sites
+that fill held, in 164 clusters, and add no port, pin or start cell move,
+so the abstract's outline, pins and pin order are those of release 1.1.
+The specification's floorplan section gives the plan. The spares are listed
+in ``spares.txt`` among the views, one row per cell with its master,
+function, cluster, kind, place, input nets, ``dont_touch`` flag and, for a
+flop, its clock leaf and the clock gate ahead of that leaf.
+
+==============  ==========================  =====  ======
+Function        Master                      LVT    SLVT
+==============  ==========================  =====  ======
+Inverter        INVx2                       112    100
+NAND2           NAND2x1, NAND2x2 in SLVT    112    100
+NOR2            NOR2x1, NOR2x2 in SLVT      112    100
+Buffer          BUFx2                       64     100
+AOI22           AOI22x1                     48
+OAI22           OAI22x1                     48
+XOR2            XOR2x1                      48
+XNOR2           XNOR2x1                     48
+Hold delay      HB1xp67                     112
+Scan flop       SDFHx1                      112
+TIELO, TIEHI    TIELOx1, TIEHIx1            328
+==============  ==========================  =====  ======
+
+The 48 full clusters cover the open core and the 16 channel clusters the
+channels between the RAMs, and every start register lies within 18.45 um of
+one of them. The 100 SLVT clusters stand over the colour conversion, the
+reuse refit and the candidate stage, which hold the worst setup paths. No
+spare gate toggles, because its inputs sit on ties and its output is open.
+The spares add 0.27 mW to the workload's power at TT (66.05 mW against
+65.78 mW), 0.09 mW of it in the clock tree, which now drives 112 more flops,
+and 7 uW of leakage (run 018).
+
+A fix picks the nearest cluster to the logic it changes from the listing,
+and an SLVT spare on a path of the three units above. It cuts the spare's
+inputs off the tie wiring and routes them to their new nets, and routes the
+spare's output to its loads. NAND2 and NOR2 serve as inverters or AND and OR
+gates with one input left on a tie, and AOI22 or OAI22 make a mux or an
+enable in one cell. A new register takes a spare flop, whose clock already
+reaches it. Its leaf keeps 20 ps of setup and 10 ps of hold slack on release
+1.1's parasitics, and a flop whose listing row names a clock gate runs only
+while that gate is enabled. The flop must then join a chain of its own
+clock's domain, just ahead of a chain flop on the same leaf as the frame
+statistics ECO did, with a hold delay cell of the same cluster on its scan
+input where FF hold needs it. The chain listing and the spare listing are
+then brought to the fix, since the scan check counts a used spare off the
+chains as a fault.
 
 ``make check-spares`` holds the final DEF to that listing and to the plan's
 clusters. Its rules are these:
@@ -362,7 +402,10 @@ from the final layout of the ECO stage. Release 1.1's files are the same
 targets under ``build/frame_stats`` (``make frame-stats
 FRAME_STATS_TARGETS=views``), built from the frame statistics ECO; its chain
 listing is the ECO's, with each new flop just ahead of the chain flop whose
-leaf it shares. The Liberty views, the hand-off SDC
+leaf it shares. Release 1.2's files are the same targets under
+``build/spares`` (``make spares SPARES_TARGETS=views``), built from the spare
+stage, whose chain listing is release 1.1's and which adds the spare
+listing. The Liberty views, the hand-off SDC
 and the views check all read the same netlist and SPEF, ``tce.v`` and
 ``tce.spef``, which are copies of the ECO stage's ``final.v`` and
 ``final.spef``.
@@ -385,6 +428,8 @@ File                       Content                                       Make ta
 ``tce_shift_ff.sdc``       numeric budgets, six files                    on
 ``scan_chains.txt``        scan chain listing: chain, position, clock,   ``$(BUILD)/views/scan_chains.txt``
                            flop, inversion
+``spares.txt``             spare listing (release 1.2): name, master,    ``$(BUILD)/views/spares.txt``
+                           function, cluster, place, inputs, leaf
 =========================  ============================================  ==========================================
 
 The hand-off SDC comes as one file for each mode and corner, which
