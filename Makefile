@@ -449,8 +449,8 @@ ci: ci-flow
 ci-flow: eco check-reports check-reports-bad equiv-routed early check-floorplan check-floorplan-bad \
 	check-clock check-clock-bad check-reset check-reset-bad check-scan check-scan-bad check-scan-domain-bad \
 	check-scan-dropped-bad check-scan-spare-used-bad model-check check-lef check-lef-bad check-pitch-bad \
-	check-handoff-sdc-func_ss check-handoff-sdc-func_ff check-handoff-sdc-shift_ss check-handoff-sdc-bad worst-paths-bad ci-frame-stats \
-	ci-spares
+	check-handoff-sdc-func_ss check-handoff-sdc-func_ff check-handoff-sdc-shift_ss check-handoff-sdc-bad worst-paths-bad check-spares \
+	ci-frame-stats ci-spares
 
 # The C model's own checks, and the faults they must catch
 model-check:

@@ -22,11 +22,12 @@ frame-stats-saturation: $(FRAME_STATS)/design.json
 	$(MAKE) -C $(FRAME_STATS_SRC)/tb saturation BUILD=$(abspath $(FRAME_STATS_SRC))/build/tb
 
 # In CI: the ECO through detailed routing with its reports, its netlist proved equal to the patched
-# RTL, the scan check by domain and flop with its bad inputs, and the [frozen] exceptions against the build
+# RTL, the scan check by domain and flop with its bad inputs, the spare check, which must find no
+# spares, and the [frozen] exceptions against the build
 .PHONY: ci-frame-stats
 ci-frame-stats: $(FRAME_STATS)/design.json $(BUILD)/eco/final.def
 	$(FRAME_STATS_MAKE) eco check-reports equiv-routed check-scan check-scan-domain-bad check-scan-dropped-bad \
-	    check-scan-spare-used-bad
+	    check-scan-spare-used-bad check-spares
 	$(MAKE) frame-stats-except
 
 # Patched copy
