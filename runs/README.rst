@@ -242,11 +242,24 @@ markers in the flow's rows and the kit's deck in sign-off's rows.
      - 0 router, 0 deck
      - 10,559 um2 of cells
      - 71,409 placed
+   * - `018 <018_spare_stage.rst>`_, the spare stage of release 1.2 on release 1.1's database
+     - be53e21 and ``eco/frame_stats/rtl.patch``
+     - cdfabc5 to 83dc355
+     - spare stage to the views; sign-off of the spares: SIGNOFF PASS; every own check passed
+     - +11.7
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 10,725 um2 of cells
+     - 1,544 added, 459 nets routed, 0 moved
 
 ``placed.png`` (``make picture``) is the placement of run 013, and ``routed.png`` (``make
 routed-picture``) the routed layout of release 1.1 (run 017): RAM rows on the north edge with their
-pin channels, the west and east pin bands and the south pins. The power grid is left out of both so
-that the cells and wires show.
+pin channels, the west and east pin bands and the south pins. ``spares.png`` (``make spares
+SPARES_TARGETS=spares-picture``) is the layout of release 1.2 with each spare cluster circled:
+full clusters in white, channel clusters in yellow and SLVT clusters in magenta. The power grid is
+left out of all three so that the cells and wires show.
 
 ``make ci`` through ``.ci/run`` from a fresh clone of 2190076 with an empty HOME took 11 minutes
 31 seconds beside run 014: the flow through detailed routing and the ECO, the gate on the routed
