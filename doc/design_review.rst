@@ -301,9 +301,10 @@ run.
        register outside scan.
      - high
      - A flop counts as a spare only while D and SI are on a tie and QN is
-       open. Every other flop must be on exactly one chain of its own
-       clock's domain, and only the unused spares are listed under
-       ``[[allow]]``.
+       open, by the spare listing and the netlist together. Every other flop
+       must be on exactly one chain of its own clock's domain. Sign-off
+       ``structure`` passed on the spare layout with no ``[[allow]]`` entry,
+       so no spare is excused by name there either.
      - ``make check-scan`` counts every flop, with two bad inputs in CI on
        the 1.1 and 1.2 layouts: ``check-scan-spare-used-bad`` (a used spare
        off the chains) and ``check-scan-dropped-bad`` (a start flop taken
