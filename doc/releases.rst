@@ -27,7 +27,15 @@ with every clone. Each release's run has a record in ``runs/``.
        off with ``signoff/tce_frame_stats.toml``. Release 1.0's RTL, constraints and scripts are
        unchanged, and ``make signoff`` still builds and signs off release 1.0 first. The scan
        check now clocks each chain by its own domain.
+   * - 1.2
+     - aab34bb
+     - run 019
+     - 1,544 spare cells in 164 clusters, for fixes in the metal and via layers alone, placed in
+       sites that fill held on release 1.1's final database and routed with every other net's
+       wiring held (``eco/spares/``), signed off with ``signoff/tce_spares.toml``. Releases 1.0
+       and 1.1 build as before, and ``make signoff`` signs off 1.0, 1.1 and 1.2 in turn. The scan
+       check now counts every flop, and the spare check is new.
 
 To build a release, check out its commit into an empty folder and run ``make signoff``. Release
-1.1's build folder holds both layouts: ``build/flow`` is release 1.0's and ``build/frame_stats`` the
-ECO's.
+1.2's build folder holds the three layouts: ``build/flow`` is release 1.0's, ``build/frame_stats``
+release 1.1's and ``build/spares`` release 1.2's.

@@ -253,6 +253,17 @@ markers in the flow's rows and the kit's deck in sign-off's rows.
      - 0 router, 0 deck
      - 10,725 um2 of cells
      - 1,544 added, 459 nets routed, 0 moved
+   * - `019 <019_release_1_2.rst>`_, release 1.2: make signoff of the three configurations from an empty build, then --release on each
+     - be53e21 and ``eco/frame_stats/rtl.patch``
+     - aab34bb
+     - sign-off of all three: SIGNOFF PASS, and PASS with --release; every own check passed on the three layouts
+     - +11.7
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 10,725 um2 of cells
+     - 72,953 placed
 
 ``placed.png`` (``make picture``) is the placement of run 013, and ``routed.png`` (``make
 routed-picture``) the routed layout of release 1.1 (run 017): RAM rows on the north edge with their
@@ -289,3 +300,10 @@ The RTL is frozen at commit be53e21. The outline is fixed from its netlist in
 ``flow/settings.tcl``: die 208.98 x 104.49 um (21,836 um2), core 206.82 x 102.33 um (21,164 um2),
 with the netlist's cells and RAMs at 62.7% of the core. An RTL change from here on needs a reason
 from a report, a review or a failing test, named in its commit.
+
+From release 1.2 ``make ci`` also builds the spare stage through detailed routing on the frame
+statistics layout, runs the spare check and the scan check with their bad inputs on it, runs the
+scan check's two new bad inputs and the spare check (which must find no spares) on releases 1.0
+and 1.1, holds the spare build's ``[frozen]`` exceptions to it, and runs lock, design, bench,
+coverage and mutants for the three configurations. Through ``.ci/run`` from a fresh clone of
+aab34bb with an empty HOME it took 22 minutes 26 seconds, beside run 019 on the same machine.
