@@ -150,7 +150,9 @@ CI
 beside this run on the same machine. It built the three layouts through detailed routing, ran the
 spare check, the scan check and their bad inputs on the spare layout, the scan bad inputs on
 releases 1.0 and 1.1 as well, held both ``[frozen]`` exception lists to their builds, and ran
-lock, design, bench, coverage and mutants for the three configurations.
+lock, design, bench, coverage and mutants for the three configurations. On 2b569bc, which also
+runs the spare check on releases 1.0 and 1.1 (each finds no spares), it passed in 24 minutes 36
+seconds beside the release runs.
 
 Not run here: the bench's bad inputs (``make -C tb bad``, and about 26 minutes on the patched copy)
 are run by hand and were not part of this run or of CI.

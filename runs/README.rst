@@ -306,4 +306,6 @@ statistics layout, runs the spare check and the scan check with their bad inputs
 scan check's two new bad inputs and the spare check (which must find no spares) on releases 1.0
 and 1.1, holds the spare build's ``[frozen]`` exceptions to it, and runs lock, design, bench,
 coverage and mutants for the three configurations. Through ``.ci/run`` from a fresh clone of
-aab34bb with an empty HOME it took 22 minutes 26 seconds, beside run 019 on the same machine.
+aab34bb with an empty HOME it took 22 minutes 26 seconds, beside run 019 on the same machine, and
+24 minutes 36 seconds on 2b569bc, which adds the spare check on releases 1.0 and 1.1, beside run
+019's release runs.
