@@ -12,7 +12,7 @@ software the number of blocks of each frame that left through the reuse test and
 search. From release 1.2, 1,544 spare cells in 164 clusters let a later fix be made in the metal
 and via layers alone.
 
-![Layout of release 1.2 (run 019): RAM rows on the north edge, pin bands west and east, scan and APB pins south; spare clusters circled, full in white, channel in yellow, SLVT in magenta](runs/spares.png)
+![Layout of release 1.2 (drawn from run 018's build, whose final DEF is byte for byte that of run 019): RAM rows on the north edge, pin bands west and east, scan and APB pins south; spare clusters circled, full in white, channel in yellow, SLVT in magenta](runs/spares.png)
 
 **Status: signed off, release 1.2.** Release 1.2 is commit aab34bb: release 1.1 with spare cells
 in sites that fill held, for fixes in the metal and via layers alone, placed and routed on release
