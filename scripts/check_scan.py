@@ -132,14 +132,16 @@ def read_spares(path):
         if line.startswith("#") or not line.strip():
             continue
         fields = line.rstrip("\n").split("\t")
+        # A listing after a fix adds what each used spare does there.
         if not header_seen:
-            if fields != SPARE_COLUMNS:
+            if fields != SPARE_COLUMNS and fields != SPARE_COLUMNS + ["use"]:
                 cannot_run("%s:%d: no header row" % (path, number))
+            header = fields
             header_seen = True
             continue
-        if len(fields) != len(SPARE_COLUMNS):
+        if len(fields) != len(header):
             cannot_run("%s:%d: unread row" % (path, number))
-        row = dict(zip(SPARE_COLUMNS, fields))
+        row = dict(zip(header, fields))
         try:
             float(row["x"]), float(row["y"])
         except ValueError:

@@ -189,7 +189,8 @@ class Layout:
         return None, passed, inversions, "an open input on the way"
 
 
-def read_table(path, columns):
+def read_table(path, columns, optional=()):
+    """Rows of a tab-separated table whose header is columns, or columns and then the optional ones."""
     rows = []
     header = None
     for number, line in enumerate(open(path), 1):
@@ -197,13 +198,13 @@ def read_table(path, columns):
             continue
         fields = line.rstrip("\n").split("\t")
         if header is None:
-            if fields != columns:
+            if fields != columns and fields != columns + list(optional):
                 raise CannotRun("%s:%d: header is not %s" % (path, number, " ".join(columns)))
             header = fields
             continue
-        if len(fields) != len(columns):
-            raise CannotRun("%s:%d: %d fields, not %d" % (path, number, len(fields), len(columns)))
-        row = dict(zip(columns, fields))
+        if len(fields) != len(header):
+            raise CannotRun("%s:%d: %d fields, not %d" % (path, number, len(fields), len(header)))
+        row = dict(zip(header, fields))
         try:
             row["x"] = float(row["x"])
             row["y"] = float(row["y"])
@@ -275,7 +276,8 @@ def check(args):
 
     plan = load_plan(args.plan)
     mixes = {"full": plan.FULL, "channel": plan.CHANNEL, "slvt": plan.SLVT}
-    listing = read_table(args.spares, LISTING_COLUMNS)
+    # A listing after a fix marks each used spare with what it does there.
+    listing = read_table(args.spares, LISTING_COLUMNS, ("use",))
     if not args.clusters:
         raise CannotRun("a spare listing needs the plan's clusters (--clusters)")
     planned = {row["cluster"]: row for row in read_table(args.clusters, CLUSTER_COLUMNS)}
@@ -448,6 +450,14 @@ def check(args):
         elif inversions % 2:
             fail("enable", "%s SE on %s is %s inverted" % (name, enable, SCAN_ENABLE_PORT))
 
+    # Used spares against the listing's marks
+    marked = sorted(name for name, row in present.items() if row.get("use", "-") != "-")
+    if any("use" in row for row in present.values()):
+        for name in sorted(set(used) - set(marked)):
+            fail("use", "%s is used in the layout but not marked in the listing" % name)
+        for name in sorted(set(marked) - set(used)):
+            fail("use", "%s is marked %s in the listing but not used in the layout" % (name, present[name]["use"]))
+
     # Functions by region
     units = list(plan.SLVT_UNITS.values())
     regions = ["full", "channel"] + ["slvt %s" % unit for unit in units]
@@ -469,7 +479,7 @@ def check(args):
                      + str(sum(row)).rjust(7))
 
     for name in used:
-        lines.append("used spare: %s" % name)
+        lines.append("used spare: %s%s" % (name, " (%s)" % present[name]["use"] if "use" in present[name] else ""))
     lines.extend(failures)
     kinds = Counter(planned[cluster]["kind"] for cluster in members if cluster in planned)
     lines.append("check_spares: %d spares in %d clusters (%d full, %d channel, %d slvt), furthest register %.2f um (%s), "
