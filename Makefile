@@ -5,9 +5,13 @@ BUILD ?= build/flow
 THREADS ?= 8
 DESIGN_JSON ?= design.json
 RTL_FILES ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
-SDC_FUNC := constraints/tce_func.sdc
-SDC_SHIFT := constraints/tce_shift.sdc
-SDC_ALL := $(wildcard constraints/*.sdc)
+SDC_FUNC ?= constraints/tce_func.sdc
+SDC_SHIFT ?= constraints/tce_shift.sdc
+SDC_func = $(SDC_FUNC)
+SDC_shift = $(SDC_SHIFT)
+# Synthesis reads the RTL's own constraints, without the names of a layout change's spare cells
+SYNTH_SDC ?= $(SDC_FUNC)
+SDC_ALL := $(filter-out constraints/tce_stall%,$(wildcard constraints/*.sdc))
 
 # Liberty of one corner (SS, TT or FF), LVT and SLVT, the RAMs' typical views last
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -24,6 +28,8 @@ include tools/tools.mk
 include tools/checks.mk
 include eco/frame_stats/frame_stats.mk
 include eco/spares/spares.mk
+include eco/stall/stall.mk
+include eco/stall/masks.mk
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
@@ -58,7 +64,7 @@ $(BUILD)/synth/inputs.sum: $(RTL_FILES) $(SDC_ALL) tools/synth.tcl FORCE
 
 $(BUILD)/synth/tce.v: $(BUILD)/synth/inputs.sum
 	rm -rf $(BUILD)/synth/stages
-	$(SYNTHESIZE) $(BUILD)/synth $(SDC_FUNC) $(THREADS) $(RTL_FILES) > $(BUILD)/synth/log.txt 2>&1 \
+	$(SYNTHESIZE) $(BUILD)/synth $(SYNTH_SDC) $(THREADS) $(RTL_FILES) > $(BUILD)/synth/log.txt 2>&1 \
 	    || { tail -20 $(BUILD)/synth/log.txt; exit 1; }
 	grep -E 'cells|registers|area' $(BUILD)/synth/results.txt
 endif
@@ -147,10 +153,10 @@ $(BUILD)/route/routed.def: $(BUILD)/route/inputs.sum
 	cat $(@D)/summary.txt
 
 # ECO on the routed database. A build of the frame statistics or of the spare cells takes its own
-# stage instead, on the final database of the build that RELEASE_BUILD or SPARES_START names.
+# stage instead, on the final database of the build that RELEASE_BUILD, SPARES_START or STALL_START names.
 eco: $(BUILD)/eco/final.def
 
-ifeq ($(RELEASE_BUILD)$(SPARES_START),)
+ifeq ($(RELEASE_BUILD)$(SPARES_START)$(STALL_START),)
 $(BUILD)/eco/inputs.sum: $(BUILD)/route/routed.def flow/eco.tcl flow/route_report.tcl flow/setup.tcl flow/settings.tcl $(SDC_ALL) $(wildcard tools/hooks/*.tcl) flow/ports.tcl FORCE
 	$(stamp)
 
@@ -196,13 +202,13 @@ $(VIEWS)/sdc/tce_func.sdc: $(VIEWS)/sdc/inputs.sum
 	for file in $(SDC_ALL); do grep -v set_driving_cell $$file > $(@D)/$$(basename $$file); done
 
 $(VIEWS)/tce_%.lib: $(BUILD)/eco/final.def $(VIEWS)/sdc/tce_func.sdc flow/timing_model.tcl flow/setup.tcl $(wildcard tools/hooks/*.tcl)
-	FLOW_STAGE_IN=$(BUILD)/eco/final.odb FLOW_SDC=$(VIEWS)/sdc/tce_func.sdc FLOW_SPEF=$(BUILD)/eco/final.spef \
+	FLOW_STAGE_IN=$(BUILD)/eco/final.odb FLOW_SDC=$(VIEWS)/sdc/$(notdir $(SDC_FUNC)) FLOW_SPEF=$(BUILD)/eco/final.spef \
 	    FLOW_CORNERS=$(call view_corner,$*) FLOW_VIEW=$@ $(LAYOUT) flow/timing_model.tcl > $(VIEWS)/lib_$*.log 2>&1 \
 	    || { tail -20 $(VIEWS)/lib_$*.log; exit 1; }
 
 # Shift mode: the scan ports' arcs at the shift clock, for the parent's test constraints
 $(VIEWS)/tce_shift_%.lib: $(BUILD)/eco/final.def $(VIEWS)/sdc/tce_func.sdc flow/timing_model.tcl flow/setup.tcl $(wildcard tools/hooks/*.tcl)
-	FLOW_STAGE_IN=$(BUILD)/eco/final.odb FLOW_SDC=$(VIEWS)/sdc/tce_shift.sdc FLOW_SPEF=$(BUILD)/eco/final.spef \
+	FLOW_STAGE_IN=$(BUILD)/eco/final.odb FLOW_SDC=$(VIEWS)/sdc/$(notdir $(SDC_SHIFT)) FLOW_SPEF=$(BUILD)/eco/final.spef \
 	    FLOW_CORNERS=$(call view_corner,$*) FLOW_VIEW=$@ $(LAYOUT) flow/timing_model.tcl > $(VIEWS)/lib_shift_$*.log 2>&1 \
 	    || { tail -20 $(VIEWS)/lib_shift_$*.log; exit 1; }
 
@@ -227,7 +233,7 @@ views: $(HANDOFF_SDC)
 
 # $(1) mode; the corner is the stem, and the Liberty view of the mode and corner the third prerequisite
 define handoff_sdc
-	python3 flow/handoff_sdc.py --mode $(1) --corner $* --sdc constraints/tce_$(1).sdc \
+	python3 flow/handoff_sdc.py --mode $(1) --corner $* --sdc $(SDC_$(1)) \
 	    --libs "$(call liberty_at,$(call kit_corner,$*))" --netlist $(VIEWS)/tce.v --spef $(VIEWS)/tce.spef \
 	    --view $(word 3,$^) --out $@ --work $(VIEWS)/handoff/$(1)_$*
 endef
@@ -459,7 +465,7 @@ model-check:
 # Sign-off: every result from the RTL to GDS and the views, the whole sign-off command, and the
 # project's own checks. All of them run, and the target fails if one does.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-# The release build's sign-off is followed by the frame statistics ECO's and the spare cells', each
+# The release build's sign-off is followed by the frame statistics ECO's, the spare cells' and the stall flag's, each
 # of which makes its own build.
 SIGNOFF_CONFIG ?= signoff/tce.toml
 SIGNOFF_OUT ?= $(BUILD)/signoff
@@ -472,7 +478,7 @@ OWN_CHECK_JOBS ?= 3
 signoff: flow views $(SIGNOFF_NEXT_INPUTS)
 	status=0; signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k -j $(OWN_CHECK_JOBS) $(OWN_CHECKS) || status=1; $(SIGNOFF_NEXT) || status=1; \
-	$(SIGNOFF_LAST) || status=1; exit $$status
+	$(SIGNOFF_LAST) || status=1; $(SIGNOFF_STALL) || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)

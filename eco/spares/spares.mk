@@ -18,7 +18,7 @@ ci-spares: $(FRAME_STATS)/design.json
 	$(MAKE) spares-except
 
 # The release build's sign-off runs 1.1 and then 1.2, each in a make of its own.
-ifeq ($(RELEASE_BUILD)$(SPARES_START),)
+ifeq ($(RELEASE_BUILD)$(SPARES_START)$(STALL_START),)
 SIGNOFF_LAST ?= $(SPARES_MAKE) signoff SIGNOFF_OUT=$(SPARES)/signoff
 else
 SIGNOFF_LAST := true

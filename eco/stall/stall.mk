@@ -1,0 +1,130 @@
+# Release 1.3: the ingress stall flag, a metal-only ECO made from release 1.2's spare cells.
+# Included by the Makefile. The patched copy of the RTL, model, testbench and cases is built under
+# STALL/src (release 1.1's patches, then release 1.3's), and the stage under STALL beside the others.
+
+STALL ?= $(dir $(BUILD))stall
+STALL_SRC := $(STALL)/src
+STALL_PATCHES := $(FRAME_STATS_PATCHES) $(sort $(wildcard eco/stall/*.patch))
+
+.PHONY: stall-src
+
+# Patched copy
+stall-src: $(STALL)/design.json
+
+$(STALL_SRC)/inputs.sum: $(FRAME_STATS_SOURCES) $(wildcard tb/vectors/*/*) $(STALL_PATCHES) \
+	eco/frame_stats/design_json.py FORCE
+	$(stamp)
+
+# design.json of the copy keeps its own paths; the one beside it names them from the project's root.
+$(STALL)/design.json: $(STALL_SRC)/inputs.sum
+	rm -rf $(STALL_SRC)/rtl $(STALL_SRC)/tb $(STALL_SRC)/model $(STALL_SRC)/tests
+	cp -r rtl tb model tests design.json $(STALL_SRC)/
+	for patch in $(STALL_PATCHES); do patch -s -d $(STALL_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 eco/frame_stats/design_json.py $(STALL_SRC) $@
+
+# The stage's build is a make of its own on the patched copy, with release 1.3's constraints.
+STALL_MAKE = $(MAKE) BUILD=$(STALL) STALL_START=$(SPARES) RELEASE_BUILD= SPARES_START= DESIGN_JSON=$(STALL)/design.json \
+	SDC_FUNC=constraints/tce_stall_func.sdc SDC_SHIFT=constraints/tce_stall_shift.sdc SYNTH_SDC=constraints/tce_func.sdc \
+	SDC_ALL="$(wildcard constraints/*.sdc)"
+STALL_TARGETS ?= eco
+
+.PHONY: stall stall-except ci-stall
+
+stall: $(STALL)/design.json
+	$(STALL_MAKE) $(STALL_TARGETS)
+
+# In CI: the stage through detailed routing with its reports, the mask comparison with its bad input,
+# the spare and scan checks on the stage's layout, and the [frozen] exceptions against the build
+ci-stall: $(STALL)/design.json
+	$(SPARES_MAKE) $(SPARES)/views/tce.gds
+	$(STALL_MAKE) eco check-reports $(STALL)/views/tce.gds check-masks check-masks-bad check-spares check-scan \
+	    check-scan-dropped-bad check-scan-spare-used-bad
+	$(MAKE) stall-except
+
+# The release build's sign-off ends with release 1.3's, in a make of its own.
+ifeq ($(RELEASE_BUILD)$(SPARES_START)$(STALL_START),)
+SIGNOFF_STALL ?= $(MAKE) stall-src && $(STALL_MAKE) signoff SIGNOFF_OUT=$(STALL)/signoff
+else
+SIGNOFF_STALL := true
+endif
+
+# The generated parts of release 1.3's sign-off configuration follow the stage's plan. make
+# stall-except writes them beside the build and fails when they differ from the committed files,
+# which are then replaced by hand.
+stall-except:
+	python3 eco/stall/except.py --plan $(STALL)/plan/plan.tcl --common signoff/tce.common.toml \
+	    --out-except $(STALL)/eco/except.toml --out-common $(STALL)/eco/common.toml
+	@status=0; for pair in "except:signoff/tce_stall.except.toml" "common:signoff/tce_stall.common.toml"; do \
+	    built=$(STALL)/eco/$${pair%%:*}.toml; committed=$${pair#*:}; \
+	    if cmp -s $$built $$committed; then echo "stall-except: $$committed matches the stall build"; \
+	    else diff $$built $$committed | head -20; echo "stall-except: $$committed differs from the stall build"; status=1; fi; \
+	done; exit $$status
+
+ifdef STALL_START
+# The release flow's targets, on the stall flag's layout
+SIGNOFF_CONFIG := signoff/tce_stall.toml
+SIGNOFF_NEXT := true
+FLOW_TARGETS := eco $(BUILD)/synth/tce.v stall-picture check-floorplan check-clock
+FLOORPLAN_DEF := $(BUILD)/eco/final.def
+CLOCK_ARRIVALS := $(BUILD)/eco/clock_arrivals.tsv
+SCAN_CHAINS := $(BUILD)/eco/scan_chains.txt
+SPARE_LISTING := $(BUILD)/eco/spares.txt
+SPARE_CLUSTERS := $(STALL_START)/plan/clusters.tsv
+WORST_PATHS_AGAINST := $(STALL_START)/checks/worst_paths/worst_paths.tsv
+MASKS_START := $(STALL_START)/views/tce.gds
+MASKS_GDS := $(BUILD)/views/tce.gds
+MASKS_OUT := $(CHECKS)/masks
+OWN_CHECKS := check-floorplan check-clock check-reset check-reset-final check-scan check-views check-targets \
+	check-lef check-handoff-sdc worst-paths check-spares check-masks
+
+$(BUILD)/eco/clock_arrivals.tsv $(BUILD)/eco/scan_chains.txt $(BUILD)/eco/spares.txt: $(BUILD)/eco/final.def ;
+
+# The spare listing goes out with the views, with the used spares marked.
+views: $(BUILD)/views/spares.txt
+
+$(BUILD)/views/spares.txt: $(BUILD)/eco/spares.txt
+	mkdir -p $(@D)
+	cp $< $@
+
+STALL_LEFS = $(addprefix --lef $(PLATFORM)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+	fakeram_256x64.lef fakeregfile_128x64.lef)
+STALL_CELL_LIBS = $(addprefix --liberty ,$(filter $(LIB_DIR)/asap7sc7p5t_%,$(LIBERTY)))
+STALL_PLAN_ARGS = --netlist $(STALL_START)/eco/final.v --def $(STALL_START)/eco/final.def \
+	--spares $(STALL_START)/eco/spares.txt --chains $(STALL_START)/eco/scan_chains.txt $(STALL_LEFS) $(STALL_CELL_LIBS) \
+	--patched $(BUILD)/synth/tce.v --out $(BUILD)/plan
+STALL_ROUNDS ?= 10
+
+$(BUILD)/eco/inputs.sum: $(STALL_START)/eco/final.def $(STALL_START)/eco/spares.txt $(STALL_START)/eco/scan_chains.txt \
+	$(BUILD)/synth/tce.v $(wildcard eco/stall/*.tcl) $(wildcard eco/stall/*.py) eco/frame_stats/cones.py \
+	eco/spares/splice.py eco/spares/settings.tcl $(wildcard tools/hooks/spares/*.tcl) $(wildcard tools/hooks/stall/*.tcl) flow/route_report.tcl \
+	flow/clock_report.tcl flow/setup.tcl flow/settings.tcl $(SDC_ALL) FORCE
+	$(stamp)
+
+# The plan finds the nets of each function and the spares, times each candidate tap at SS and FF with
+# its branch's load on release 1.2's parasitics, and picks the taps. The stage then reconnects the
+# planned pins and routes the fix's nets with every other wire held. An old pin of a branch that its
+# own held wiring shuts in is avoided, and the routing runs again.
+$(BUILD)/eco/final.def: $(BUILD)/eco/inputs.sum
+	mkdir -p $(BUILD)/plan $(@D)
+	python3 eco/stall/plan.py taps $(STALL_PLAN_ARGS)
+	FLOW_SDC=constraints/tce_func.sdc FLOW_CORNERS="slow fast" FLOW_STAGE_DIR=$(BUILD)/plan \
+	    FLOW_STAGE_IN=$(STALL_START)/eco/final.odb STALL_SPEF=$(STALL_START)/eco/final.spef \
+	    $(LAYOUT) eco/stall/taps.tcl > $(BUILD)/plan/taps.log 2>&1 || { tail -20 $(BUILD)/plan/taps.log; exit 1; }
+	python3 eco/stall/plan.py choose $(STALL_PLAN_ARGS)
+	STALL_PLAN=$(BUILD)/plan/plan.tcl $(call layout_stage,eco/stall/stall.tcl,$(@D),$(STALL_START)/eco/final.odb)
+	mv $(@D)/log.txt $(@D)/log_stall.txt
+	: > $(@D)/avoided_anchors.txt
+	for round in $$(seq 1 $(STALL_ROUNDS)); do \
+	    rm -f $(@D)/routed_changed.def; \
+	    STALL_PLAN=$(BUILD)/plan/plan.tcl $(call layout_stage,eco/stall/route_held.tcl,$(@D),); \
+	    grep '^route_held:' $(@D)/log.txt; \
+	    [ ! -f $(@D)/routed_changed.def ] || break; \
+	done
+	mv $(@D)/log.txt $(@D)/log_route.txt
+	test -f $(@D)/routed_changed.def || { echo "stall: old pins still shut in after $(STALL_ROUNDS) rounds"; exit 1; }
+	cp $(BUILD)/plan/changed_nets.txt $(BUILD)/plan/scan_chains.txt $(@D)/
+	python3 eco/stall/splice.py $(@D)/patched.def $(@D)/routed_changed.def $(@D)/changed_nets.txt $(@D)/spliced.def
+	STALL_PLAN=$(BUILD)/plan/plan.tcl STALL_SPARES=$(STALL_START)/eco/spares.txt \
+	    $(call layout_stage,eco/stall/finish.tcl,$(@D),,slow fast)
+	cat $(@D)/summary.txt
+endif
