@@ -1,6 +1,6 @@
 # generated-by: eco/stall/except.py from the stall stage's plan (make stall-except)
-# The [frozen] exceptions of release 1.3: the 24 spares that the fix uses, the 3 start cells with
-# a pin on a new net and the 57 nets it changes (new, tapped and rerouted whole), and the
+# The [frozen] exceptions of release 1.3: the 25 spares that the fix uses, the 3 start cells with
+# a pin on a new net and the 59 nets it changes (new, tapped and rerouted whole), and the
 # crossing of the stall flag's snapshot.
 [frozen]
 except = [
@@ -8,12 +8,13 @@ except = [
     "spare_c00_05_hold1",
     "spare_c00_05_hold2",
     "spare_c00_09_buf1",
+    "spare_c01_01_inv2",
     "spare_c02_02_hold1",
     "spare_c04_00_aoi221",
     "spare_c04_00_inv1",
-    "spare_c04_00_nand21",
-    "spare_c04_00_nand22",
+    "spare_c04_00_inv2",
     "spare_c04_00_nor21",
+    "spare_c04_00_oai221",
     "spare_c05_05_flop1",
     "spare_c05_05_flop2",
     "spare_c05_09_inv1",
@@ -51,6 +52,7 @@ except = [
     "net333",
     "spare_c00_05_tielo_net",
     "spare_c00_09_tielo_net",
+    "spare_c01_01_tielo_net",
     "spare_c02_02_tielo_net",
     "spare_c04_00_tiehi_net",
     "spare_c04_00_tielo_net",
@@ -64,12 +66,13 @@ except = [
     "spare_c07_09_tielo_net",
     "spare_c08_09_tiehi_net",
     "spare_c09_09_tiehi_net",
-    "stall_answer_n",
     "stall_answer_select",
+    "stall_answer_select_n",
     "stall_close_keep",
     "stall_close_load",
     "stall_gap_high",
     "stall_gap_low",
+    "stall_held_flag_n",
     "stall_held_next_n",
     "stall_late_n",
     "stall_open_flag",
@@ -78,7 +81,7 @@ except = [
     "stall_read_next",
     "stall_read_old_n",
     "stall_snapshot",
-    "stall_snapshot_next_n",
+    "stall_snapshot_next",
     "stall_snapshot_scan",
     "stall_stall_held",
     "stall_stall_held_scan",
@@ -93,7 +96,7 @@ except = [
 # The plan's count of changed nets is the most that the stage may reroute.
 [[goal]]
 figure = "nets_rerouted"
-max = 57
+max = 59
 
 [[crossing]]
 scheme = "qualified"

@@ -33,8 +33,8 @@ LINK_REACH = 30.0
 
 # The new logic. Each gate: name, function, inputs as (pin, source). A source is a tapped
 # function (lower case, listed in FUNCTIONS), another new gate's output, or a new flop's QN.
-# The three flops keep their values as follows: stall_open true, stall_held and the snapshot
-# inverted, so that each QN gives the polarity that the next stage wants.
+# stall_open and the snapshot keep their values true, so that QN is the value inverted, and
+# stall_held keeps its value inverted, so that QN is the value itself.
 GATES = [
     ("valid_buffer", "buf", [("A", "pix_tvalid")]),
     ("valid_ready", "nand2", [("A", "valid_buffer"), ("B", "ready_n")]),
@@ -51,12 +51,13 @@ GATES = [
     ("close_keep", "nor2", [("A", "core_reset"), ("B", "last_sent")]),
     ("held_next_n", "aoi22", [("A1", "close_load"), ("A2", "open_flag"), ("B1", "close_keep"), ("B2", "stall_held/QN")]),
     ("stall_held", "flop", [("D", "held_next_n")]),
-    ("snapshot_next_n", "aoi22", [("A1", "respond"), ("A2", "stall_held/QN"), ("B1", "respond_n"), ("B2", "snapshot/QN")]),
-    ("snapshot", "flop", [("D", "snapshot_next_n")]),
+    ("held_flag_n", "inv", [("A", "stall_held/QN")]),
+    ("snapshot_next", "aoi22", [("A1", "respond"), ("A2", "held_flag_n"), ("B1", "respond_n"), ("B2", "snapshot/QN")]),
+    ("snapshot", "flop", [("D", "snapshot_next")]),
     ("answer_select", "nor2", [("A", "searched_word_n"), ("B", "complete_n")]),
-    ("answer_n", "nand2", [("A", "snapshot/QN"), ("B", "answer_select")]),
+    ("answer_select_n", "inv", [("A", "answer_select")]),
     ("read_old_n", "inv", [("A", "read_d21")]),
-    ("read_next", "nand2", [("A", "read_old_n"), ("B", "answer_n")]),
+    ("read_next", "oai22", [("A1", "snapshot/QN"), ("A2", "answer_select_n"), ("B1", "read_old_n"), ("B2", "read_old_n")]),
 ]
 # The outputs that drive start pins: the read-data register's D input
 DRIVES = {"read_next": ("u_regs.read_data[21]$_DFFE_PP_", "D")}
@@ -65,18 +66,19 @@ REGION_OF = {"read": ["u_regs.read_data[21]$_DFFE_PP_"],
              "snapshot": ["u_regs.status_ack$_DFFE_PP_", "u_regs.read_data[21]$_DFFE_PP_"],
              "ingress": ["u_ingress.ready_q$_DFF_P_", "u_ingress.gap[0]$_DFFE_PP_", "u_ingress.frame_open$_DFFE_PP_",
                          "u_ingress.frame_closing$_DFFE_PP_"]}
-GATE_REGION = {"snapshot_next_n": "snapshot", "snapshot": "snapshot", "answer_select": "read", "answer_n": "read",
-               "read_old_n": "read", "read_next": "read"}
+GATE_REGION = {"held_flag_n": "snapshot", "snapshot_next": "snapshot", "snapshot": "snapshot", "answer_select": "read",
+               "answer_select_n": "read", "read_old_n": "read", "read_next": "read"}
 # A gate with a tight tap stands by that tap's nearest pin instead
 GATE_NEAR = {"valid_buffer": "pix_tvalid"}
 # Spare masters for each function: LVT x1 first, SLVT x2 only where the tap has room
 MASTERS = {"nand2": ["NAND2x1_ASAP7_75t_L", "NAND2x2_ASAP7_75t_SL"], "nor2": ["NOR2x1_ASAP7_75t_L", "NOR2x2_ASAP7_75t_SL"],
            "inv": ["INVx2_ASAP7_75t_L", "INVx2_ASAP7_75t_SL"], "aoi22": ["AOI22x1_ASAP7_75t_L"],
+           "oai22": ["OAI22x1_ASAP7_75t_L"],
            "flop": ["SDFHx1_ASAP7_75t_L"], "hold": ["HB1xp67_ASAP7_75t_L"],
            "buf": ["BUFx2_ASAP7_75t_L", "BUFx2_ASAP7_75t_SL"]}
 # Registers of the patched netlist that the new logic must match, with the new flop or pin
 PATCHED = {"stall_open": ("u_stall.stall_open", False), "stall_held": ("u_stall.stall_held", True),
-           "snapshot": ("u_regs.status_data[53]", True)}
+           "snapshot": ("u_regs.status_data[53]", False)}
 
 
 class PlanError(Exception):
@@ -394,7 +396,8 @@ def check_against_patched(path, directions, liberty, start, functions, read_d):
         state[flop] = (matches[0], value, inverted_storage)
         words[flop + "/QN"] = value if inverted_storage else MASK & ~value
     evaluate = {"buf": lambda a: a, "nand2": lambda a, b: MASK & ~(a & b), "nor2": lambda a, b: MASK & ~(a | b), "inv": lambda a: MASK & ~a,
-                "aoi22": lambda a1, a2, b1, b2: MASK & ~((a1 & a2) | (b1 & b2))}
+                "aoi22": lambda a1, a2, b1, b2: MASK & ~((a1 & a2) | (b1 & b2)),
+                "oai22": lambda a1, a2, b1, b2: MASK & ~((a1 | a2) & (b1 | b2))}
     for gate, function, inputs in GATES:
         if function == "flop":
             register, value, inverted_storage = state[gate]
@@ -579,6 +582,22 @@ def write_plan(out, used, connections, tapped, whole, new_nets, taps, links, new
             handle.write("  %s (%s) ahead of %s, hold buffer %s\n" % (gate, used[gate]["name"], flop,
                                                                      used[gate + "_link"]["name"]))
         handle.write("\nrerouted whole: %s\n" % " ".join(sorted(whole)))
+    # Objects of the slack report: every changed net, the pins of the used flops, the start flops after
+    # the new scan links and the read-data register
+    def escaped(name):
+        return name.replace("[", "\\[").replace("]", "\\]")
+
+    with open(os.path.join(out, "report_objects.tsv"), "w") as handle:
+        for net in sorted(new_nets) + sorted(tapped) + sorted(whole):
+            handle.write("net\t%s\n" % escaped(net))
+        for gate, spare in sorted(used.items()):
+            if spare["function"] == "flop":
+                for pin in ("D", "SI"):
+                    handle.write("pin\t%s/%s\n" % (escaped(spare["name"]), pin))
+        for gate, flop in sorted(links.items()):
+            handle.write("pin\t%s/SI\n" % escaped(flop))
+        register, pin = DRIVES["read_next"]
+        handle.write("pin\t%s/%s\n" % (escaped(register), pin))
     print(open(os.path.join(out, "plan.txt")).read())
 
 

@@ -128,3 +128,27 @@ $(BUILD)/eco/final.def: $(BUILD)/eco/inputs.sum
 	    $(call layout_stage,eco/stall/finish.tcl,$(@D),,slow fast)
 	cat $(@D)/summary.txt
 endif
+
+ifdef STALL_START
+# Slack of the fix's nets and pins, against release 1.2, one corner and mode to a session
+.PHONY: stall-slack
+STALL_SLACK_DIR := $(CHECKS)/stall_slack
+
+# $(1) run name, $(2) database, $(3) SPEF, $(4) SDC, $(5) corner
+define stall_slack
+	FLOW_STAGE_IN=$(2) STALL_SPEF=$(3) FLOW_SDC=$(4) FLOW_CORNERS= STALL_CORNER=$(5) \
+	    FLOW_LIBERTY="$(FLOW_LIBERTY_$(if $(filter slow,$(5)),SLOW,FAST))" STALL_OBJECTS=$(BUILD)/plan/report_objects.tsv \
+	    STALL_SLACK=$(STALL_SLACK_DIR)/$(1).tsv $(LAYOUT) eco/stall/slack.tcl > $(STALL_SLACK_DIR)/$(1).log 2>&1 \
+	    || { tail -20 $(STALL_SLACK_DIR)/$(1).log; exit 1; }
+endef
+
+stall-slack: $(BUILD)/eco/final.def
+	mkdir -p $(STALL_SLACK_DIR)
+	$(call stall_slack,before_func_slow,$(STALL_START)/eco/final.odb,$(STALL_START)/eco/final.spef,constraints/tce_func.sdc,slow)
+	$(call stall_slack,before_func_fast,$(STALL_START)/eco/final.odb,$(STALL_START)/eco/final.spef,constraints/tce_func.sdc,fast)
+	$(call stall_slack,after_func_slow,$(BUILD)/eco/final.odb,$(BUILD)/eco/final.spef,$(SDC_FUNC),slow)
+	$(call stall_slack,after_func_fast,$(BUILD)/eco/final.odb,$(BUILD)/eco/final.spef,$(SDC_FUNC),fast)
+	$(call stall_slack,after_shift_slow,$(BUILD)/eco/final.odb,$(BUILD)/eco/final.spef,$(SDC_SHIFT),slow)
+	$(call stall_slack,after_shift_fast,$(BUILD)/eco/final.odb,$(BUILD)/eco/final.spef,$(SDC_SHIFT),fast)
+	python3 eco/stall/slack_table.py $(BUILD)/eco/changed_nets.txt $(STALL_SLACK_DIR) $(STALL_SLACK_DIR)/slack.txt
+endif
