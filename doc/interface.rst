@@ -65,7 +65,7 @@ answer without wait states. ``STATUS``, ``FRAME_REUSED`` and
 ``FRAME_SEARCHED`` live in the core. An access to ``STATUS`` and a read of
 either frame statistics register answer after a handshake, a few
 ``apb_pclk`` cycles later. The frame statistics registers exist from release
-1.1.
+1.1, and the ``STALLED`` bit of ``FRAME_SEARCHED`` from release 1.3.
 
 =======  ==============  ======  =============================================
 Offset   Name            Access  Fields
@@ -91,7 +91,9 @@ Offset   Name            Access  Fields
 0x048    FRAME_REUSED    RO      20:0 blocks of the last closed frame that
                                  passed the reuse test, 31:24 frame number
 0x04C    FRAME_SEARCHED  RO      20:0 blocks of the last closed frame that
-                                 went to the search queue, 31:24 frame number
+                                 went to the search queue, 21 STALLED (the
+                                 last closed frame took a waiting beat late),
+                                 31:24 frame number
 =======  ==============  ======  =============================================
 
 Reset values: ``CTRL`` 0, ``THRESHOLD`` 0, ``APPLY`` 0, the coefficients the
@@ -111,6 +113,19 @@ one register as the core held it at a single ``clk`` edge, so its count and
 frame number always belong to one frame. Software reads both registers and
 takes them as one frame's pair only when their frame numbers agree, and
 otherwise reads both again.
+
+``STALLED`` tells software whether ingress kept up with the stream in the last
+closed frame. It is 1 when, in that frame, there was a ``clk`` cycle in which
+``pix_tvalid`` was high and ``pix_tready`` low, at least 8 cycles after the
+frame's previous accepted beat, after the frame's first beat was taken and
+before its last was. A source that delivers exactly one beat in 8 cycles never
+sets it, and neither does a beat that waits at the frame barrier before the
+frame's first beat or for a settings copy between frames. It is set when a
+beat waits late for a free queue slot (a run of searched blocks), for a reuse
+entry (``enc_tready`` held low) or for a late history record. The bit follows
+the counts: it belongs to the frame whose close makes it readable, it is read
+with that frame's number at one ``clk`` edge, a core reset clears it and an
+APB reset leaves it. Releases 1.0 to 1.2 read it as 0.
 
 Every access ends with ``apb_pslverr`` set, and a write changes nothing, in
 these cases:

@@ -440,6 +440,47 @@ The rule needs the two reads less than 256 frames apart. A frame lasts at
 least the 19 cycles of the reuse path and its close, so 256 frames take at
 least 3.4 us, and a 3840 x 2160 frame alone lasts milliseconds.
 
+Ingress stall flag
+------------------
+
+Bit 21 of ``FRAME_SEARCHED``, ``STALLED``, says whether ingress took a waiting
+beat late in the last closed frame. It exists from release 1.3 and reads 0 in
+earlier releases.
+
+A beat is late when, in a ``clk`` cycle, ``pix_tvalid`` is high and
+``pix_tready`` low, at least 8 cycles have passed since the frame's previous
+accepted beat, and the frame's first beat has been taken and its last has not.
+The 8 cycles are the designed spacing, so a source at exactly one beat in 8
+cycles never sets the flag. The frame barrier before a frame's first beat and
+the wait for a settings copy between frames both fall outside the frame, so
+they never set it either. Inside the frame, ``pix_tready`` stays low past the
+spacing only when no queue slot is free (a run of searched blocks), when no
+reuse-buffer entry is free (``enc_tready`` held low) or when the next history
+record is late, and each of these sets it.
+
+In ``tce_ingress`` the condition is ``pix_tvalid``, ``pix_tready`` low, the
+spacing count ``gap`` at 0, ``frame_open`` and not ``frame_closing``. The
+open frame's flag in ``tce_stall_flag`` is held clear while no frame is open,
+so it is clear when a frame opens, and a late beat sets it. At the edge at
+which the frame closes (``last_sent``), the flag moves to the closed frame's
+flag, together with the counts. Both flags take the core reset synchronously.
+
+The closed frame's flag crosses to ``apb_pclk`` as bit 53 of ``status_data``,
+which is loaded when the core answers the handshake of a statistics read, so
+the bit is read with its frame's number at one ``clk`` edge. Like the rest of
+``status_data``, this bit has no reset. A core reset that comes after the core
+has answered therefore cannot change the bit while the APB side samples it,
+and the bit always agrees with the frame number it is read with. The APB side
+puts the bit into bit 21 of the ``FRAME_SEARCHED`` answer and leaves it at 0 in
+every other answer.
+
+The crossing is a new qualified crossing of held data, with the same bound as
+``status_data``: one core period without clock latency, and no hold check. The
+flag is made from release 1.2's spare cells, so the snapshot flop has a spare's
+name. Release 1.3 has its own mode constraints, which add that flop to the held
+set, and its own crossing list, which names it. The files shared by releases
+1.0 to 1.2 are unchanged.
+
 Resets
 ------
 
@@ -459,15 +500,16 @@ banks are emptied. While it lasts ``pix_tready``, ``hist_tready`` and
 ``enc_tvalid`` are low. ``rst_n`` is the reset of both ends of the pixel,
 history and egress streams: the media engine's stream sources drop their
 valid during it, and afterwards start both streams at a frame boundary. The
-APB registers keep their values, and the frame statistics and the frame
-number are cleared. An access to ``STATUS`` and a read of a frame statistics
+APB registers keep their values, and the frame statistics, the stall flag and
+the frame number are cleared. An access to ``STATUS`` and a read of a frame statistics
 register complete at once with ``apb_pslverr`` set. At reset release the
 core copies the settings through the handshake before ``pix_tready`` first
 rises, and the first frame after the reset runs with reuse inactive.
 
 **APB reset alone.** The APB registers return to their reset values and a
 pending apply is dropped. The core keeps the settings it is using and the
-frame statistics. A copy in
+frame statistics and the
+stall flag. A copy in
 progress is not torn (see Settings handshake).
 
 The frame sideband register has no reset, so neighbouring instances chain

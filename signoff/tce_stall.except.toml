@@ -1,6 +1,6 @@
 # generated-by: eco/stall/except.py from the stall stage's plan (make stall-except)
 # The [frozen] exceptions of release 1.3: the 25 spares that the fix uses, the 3 start cells with
-# a pin on a new net and the 59 nets it changes (new, tapped and rerouted whole), and the
+# a pin on a new net and the 60 nets it changes (new, tapped and rerouted whole), and the
 # crossing of the stall flag's snapshot.
 [frozen]
 except = [
@@ -44,6 +44,7 @@ except = [
     "fs_n_023634",
     "fs_n_023682",
     "fs_n_033044",
+    "net10693",
     "net17199",
     "net1891",
     "net1913",
@@ -96,7 +97,7 @@ except = [
 # The plan's count of changed nets is the most that the stage may reroute.
 [[goal]]
 figure = "nets_rerouted"
-max = 59
+max = 60
 
 [[crossing]]
 scheme = "qualified"

@@ -441,13 +441,15 @@ def read_timed(path):
 def choose(out, start, places, used, carriers, caps, links, chains, read_d, functions):
     timed = read_timed(os.path.join(out, "taps_timed.tsv"))
 
-    # Each tapped pin takes the candidate with the least load that keeps the setup margin
+    # Each tapped pin takes the candidate with the least load that keeps the setup margin. A net takes
+    # one branch at most, since each candidate was timed with its own branch alone.
     taps = {}
     for gate, pin, source in gate_inputs():
         rows = [row for row in timed if row["gate"] == gate and row["pin"] == pin and row["function"] == source]
         if not rows:
             cannot_run("no timed candidate for %s/%s" % (gate, pin))
-        good = [row for row in rows if row["setup_loaded"] >= TAP_SETUP_MARGIN]
+        taken = {row["net"] for row in taps.values()}
+        good = [row for row in rows if row["setup_loaded"] >= TAP_SETUP_MARGIN and row["net"] not in taken]
         if not good:
             raise PlanError("no net carrying %s keeps %.0f ps of setup with the branch to %s/%s" % (
                 source, TAP_SETUP_MARGIN, gate, pin))

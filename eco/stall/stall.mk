@@ -79,6 +79,19 @@ OWN_CHECKS := check-floorplan check-clock check-reset check-reset-final check-sc
 
 $(BUILD)/eco/clock_arrivals.tsv $(BUILD)/eco/scan_chains.txt $(BUILD)/eco/spares.txt: $(BUILD)/eco/final.def ;
 
+# Picture of the layout with the new wiring and the used spares marked
+DIE_SIZE := $(shell sed -n 's/^set die_size {\(.*\)}$$/\1/p' flow/settings.tcl)
+.PHONY: stall-picture
+stall-picture: $(BUILD)/eco/stall.png
+
+$(BUILD)/eco/stall.png: $(BUILD)/eco/final.def eco/spares/picture.tcl eco/stall/picture.py
+	FLOW_DEF=$< FLOW_PICTURE=$(@D)/stall_full.png $(PICTURE) eco/spares/picture.tcl > $(@D)/picture.log 2>&1 \
+	    || { tail -20 $(@D)/picture.log; exit 1; }
+	python3 eco/stall/picture.py $(STALL_START)/eco/final.def $< $(@D)/changed_nets.txt $(@D)/spares.txt \
+	    $(word 2,$(DIE_SIZE)) 0.2 $(@D)/stall.mvg
+	convert $(@D)/stall_full.png -fill black -colorize 65% -draw "$$(cat $(@D)/stall.mvg)" -colors 16 $@
+	convert $@ -crop 340x$$(identify -format %h $@)+0+0 $(@D)/stall_west.png
+
 # The spare listing goes out with the views, with the used spares marked.
 views: $(BUILD)/views/spares.txt
 
