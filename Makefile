@@ -450,13 +450,14 @@ ci: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 	signoff run signoff/tce_frame_stats.toml --only lock,design,bench,coverage,mutants --out $(FRAME_STATS)/signoff_bench
 	signoff run signoff/tce_spares.toml --only lock,design,bench,coverage,mutants --out $(SPARES)/signoff_bench
+	signoff run signoff/tce_stall.toml --only lock,design,bench,coverage,mutants --out $(STALL)/signoff_bench
 
 # The hand-off SDC is loaded in the functional mode at SS and FF and in the shift mode at SS.
 ci-flow: eco check-reports check-reports-bad equiv-routed early check-floorplan check-floorplan-bad \
 	check-clock check-clock-bad check-reset check-reset-bad check-scan check-scan-bad check-scan-domain-bad \
 	check-scan-dropped-bad check-scan-spare-used-bad model-check check-lef check-lef-bad check-pitch-bad \
 	check-handoff-sdc-func_ss check-handoff-sdc-func_ff check-handoff-sdc-shift_ss check-handoff-sdc-bad worst-paths-bad check-spares \
-	ci-frame-stats ci-spares
+	ci-frame-stats ci-spares ci-stall
 
 # The C model's own checks, and the faults they must catch
 model-check:

@@ -200,6 +200,14 @@ two reads, and it reads both again. The two counts of a frame add up to its
 number of blocks unless one has saturated. A write to either register ends
 with ``apb_pslverr`` and changes nothing.
 
+From release 1.3, bit 21 of ``FRAME_SEARCHED`` (``STALLED``) says whether
+ingress took a waiting beat late in that frame, because the queue, the reuse
+buffers (``enc_tready`` held low) or the history records held it up. It is
+read with the frame's number like the counts, so the same agreement rule
+covers it. A frame with ``STALLED`` at 1 back-pressured the camera path, and
+the parent can count such frames or slow the source. Releases 1.0 to 1.2 read
+the bit as 0.
+
 Test
 ----
 
@@ -373,6 +381,39 @@ made from a good layout and listing, and each must fail for its own reason.
 ``check-spares-channel-bad`` takes out a whole channel cluster, which must
 leave the registers of that channel beyond reach.
 
+Release 1.3: the stall flag
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 makes the stall flag from 25 of release 1.2's spares, with no cell
+added, removed, moved or resized, so it needs new metal and via masks alone:
+M2 to M7 and V1 to V6 change, and every base layer, M1, M8 and M9 stay as
+they were (``make check-masks``, the GDS of release 1.3 against release
+1.2's, layer by layer). The abstract, pins and pin order are release 1.2's.
+The spare listing of release 1.3 adds a last column, ``use``, which names
+what each used spare does in the fix (``-`` for a spare still free), and the
+chain listing has the three used flops on chains of ``clk``.
+
+==============  =======  =======  ============  ============
+Function        Used     Used     Left          Left
+                LVT      SLVT     LVT           SLVT
+==============  =======  =======  ============  ============
+Inverter        3        2        109           98
+NAND2           1        4        111           96
+NOR2            1        3        111           97
+Buffer                   1        64            99
+AOI22           3                 45
+OAI22           1                 47
+XOR2, XNOR2                       48, 48
+Hold delay      3                 109
+Scan flop       3                 109
+==============  =======  =======  ============  ============
+
+Every used spare stands in a full cluster or in an SLVT cluster, and the
+channel clusters are untouched. The ten SLVT gates serve ingress logic next to
+the colour conversion, where the nets they tap keep 36 ps of setup or more, so
+390 SLVT gates remain for fixes on the colour conversion, reuse and candidate
+paths.
+
 RAM views
 ---------
 
@@ -405,7 +446,9 @@ listing is the ECO's, with each new flop just ahead of the chain flop whose
 leaf it shares. Release 1.2's files are the same targets under
 ``build/spares`` (``make spares SPARES_TARGETS=views``), built from the spare
 stage, whose chain listing is release 1.1's and which adds the spare
-listing. The Liberty views, the hand-off SDC
+listing. Release 1.3's files are the same targets under ``build/stall``
+(``make stall STALL_TARGETS=views``), built from the stall flag's stage, whose
+chain and spare listings follow the fix. The Liberty views, the hand-off SDC
 and the views check all read the same netlist and SPEF, ``tce.v`` and
 ``tce.spef``, which are copies of the ECO stage's ``final.v`` and
 ``final.spef``.
@@ -429,7 +472,8 @@ File                       Content                                       Make ta
 ``scan_chains.txt``        scan chain listing: chain, position, clock,   ``$(BUILD)/views/scan_chains.txt``
                            flop, inversion
 ``spares.txt``             spare listing (release 1.2): name, master,    ``$(BUILD)/views/spares.txt``
-                           function, cluster, place, inputs, leaf
+                           function, cluster, place, inputs, leaf; from
+                           release 1.3 also use
 =========================  ============================================  ==========================================
 
 The hand-off SDC comes as one file for each mode and corner, which

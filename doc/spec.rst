@@ -755,6 +755,58 @@ Spare flops behind a clock gate            56
 Nets to route (new and joined)             459
 =========================================  =========
 
+Stall flag fix
+~~~~~~~~~~~~~~
+
+Release 1.3 builds the stall flag from release 1.2's spares, with every cell
+where 1.2 put it and only metal and via masks new. We plan the fix on 1.2's
+final netlist, spare listing and parasitics before the layout run
+(``eco/stall/plan.py`` and ``taps.tcl``).
+
+Each function the fix needs is found as a net by simulation. Both netlists are
+simulated on the same random words at their registers and ports, and a net
+carries a function when its word equals the function's word, in either
+polarity. The port buffer's output of ``pix_tvalid``, the QN nets of the ready
+register, the spacing count and ``frame_closing``, an inverter's output of
+``frame_open``, copies of ``last_sent`` and of the core reset in both
+polarities, the core's answer, the ``FRAME_SEARCHED`` decode of
+``access_word`` and the completion select are all found so. The zero compare
+of the spacing count is not in the netlist (its own compare is
+``gap <= 1``), so three NAND2, a NOR2 and an inverter build it, together with
+the rest of the late-wait condition. The new logic, simulated on the same
+words, must give the patched netlist's next state of the three flags and of
+``read_data[21]`` before the plan is written.
+
+Each gate takes the nearest free spare of its function to the registers it
+serves, LVT x1 first. The flags take spare flops on free-running ``clk``
+leaves, and each is stitched into a chain ahead of a flop of its own leaf, at
+a link that a hold buffer drives alone. The spare takes that link, and a spare
+hold buffer carries its QN on to the flop, as the link had one. The two
+ingress flags share one link, one after the other.
+
+Every candidate tap is timed at SS and FF on 1.2's parasitics with the branch's
+estimated load (the spare's input capacitance and 0.2 fF for each um from the
+net's nearest pin), and a net is tapped only where its paths keep 20 ps of
+setup. Each tapped net takes one branch. ``pix_tvalid`` is the one tight tap
+(27.2 ps), so its first new stage is a BUFx2, 8.8 um from the port buffer, for
+an estimated 21.5 ps. A net that loses a pin (the old input of
+``read_data[21]``, the two links the flops take, and the spares' tie nets) is
+routed whole. Every other changed net keeps its wiring, and only its branch is
+routed.
+
+=========================================  =========
+Figure (plan of release 1.3)               Value
+=========================================  =========
+Spares used                                25
+Flops and hold buffers                     3 and 3
+INV, NAND2 and NOR2                        5, 5 and 4
+AOI22, OAI22 and BUFx2                     3, 1 and 1
+Start cells with a pin moved               3
+New, tapped and rerouted nets              25, 16 and 19
+Nets to route (the goal's bound)           60
+Least estimated setup slack at a tap       21.5 ps (``pix_tvalid``)
+=========================================  =========
+
 
 Clocking and power
 ------------------
