@@ -30,6 +30,7 @@ include eco/frame_stats/frame_stats.mk
 include eco/spares/spares.mk
 include eco/stall/stall.mk
 include eco/stall/masks.mk
+include eco/stall/bench_bad.mk
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
