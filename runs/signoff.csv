@@ -62,3 +62,24 @@ tce_spares,setup_slack_ns,0.011652
 tce_spares,synth_cells,64475
 tce_spares,timed_endpoints,62418
 tce_spares,wire_length_um,371171
+tce_stall,bench_frame_barrier_apply_cycles,335
+tce_stall,bench_lanes,8
+tce_stall,bench_reuse_cycles_per_block,8
+tce_stall,bench_reuse_fill_cycles,19
+tce_stall,bench_reuse_latency_cycles,19
+tce_stall,bench_search_cycles_per_block,16
+tce_stall,bench_search_fill_cycles,57
+tce_stall,cell_area_um2,10724.8
+tce_stall,core_area_um2,21163.9
+tce_stall,die_area_um2,21836.3
+tce_stall,excepted_endpoints,2509
+tce_stall,exceptions,19
+tce_stall,hold_slack_ns,0.003116
+tce_stall,max_delays_ns,6.6734
+tce_stall,period_ns,0.6734
+tce_stall,power_mw,66.0538
+tce_stall,search_lane_cycles_per_block,128
+tce_stall,setup_slack_ns,0.011652
+tce_stall,synth_cells,65154
+tce_stall,timed_endpoints,62430
+tce_stall,wire_length_um,371845
