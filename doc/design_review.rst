@@ -5,12 +5,14 @@ The plan was read before any design work by working concrete cases through
 it, and a fault was kept only where a failing case showed it. A second
 reading of the control design added DR-12 to DR-15. The frame statistics
 change of release 1.1 was given the same reading, which added DR-16 to DR-20,
-and so was the spare cell plan of release 1.2, which added DR-21 to DR-25.
+the spare cell plan of release 1.2, which added DR-21 to DR-25, and the stall
+flag plan of release 1.3, which added DR-26 to DR-29.
 Every finding was accepted. The specification and the RTL carry the fixes of
 DR-1 to DR-15, and the documents and the RTL of release 1.1 those of DR-16,
 DR-17, DR-19 and DR-20, and the layout ECO of release 1.1 (``eco/frame_stats``)
 that of DR-18. The spare stage of release 1.2 (``eco/spares``) carries the
-fixes of DR-21 to DR-25. The runs named below are runs of the testbench (``tb/``, and for
+fixes of DR-21 to DR-25, and the patches and stage of release 1.3
+(``eco/stall``) those of DR-26 to DR-29. The runs named below are runs of the testbench (``tb/``, and for
 DR-16 to DR-20 its release 1.1 patch), and the figures come from its workload
 run.
 
@@ -321,6 +323,75 @@ run.
      - The spare listing and ``make check-spares`` count functions by
        cluster kind and unit, and run 019 gives the SLVT share and the power
        beside release 1.1's.
+
+   * - DR-26
+     - The read-path OR of the stall bit lacks the completion select.
+       ``access_word`` keeps 0x013 after a ``FRAME_SEARCHED`` read with the
+       flag set, and the next access's setup cycle loads ``read_data`` from
+       ``read_value`` with the OR still active: ``THRESHOLD`` reads 0x20_1000
+       for 0x00_1000 and ``ID`` 0x5463_4501, and a threshold written back
+       rises by 2,097,152.
+     - high
+     - The term ORed into the D input of ``read_data[21]`` is the snapshot
+       AND the ``access_word`` decode of ``FRAME_SEARCHED`` AND the
+       completion select that loads the handshake answer, which the plan
+       finds as nets of release 1.2 by simulation and proves against the
+       patched netlist before the layout run.
+     - The patched bench's back-to-back reads of ``FRAME_SEARCHED`` with the
+       flag set and then ``ID``, ``THRESHOLD`` (bit 21 at 0 and 1), ``CTRL``,
+       a coefficient and ``FRAME_REUSED``, with the bad input
+       ``stall_read_leak``. Sign-off ``equiv`` and ``crossings`` on the 1.3
+       layout.
+   * - DR-27
+     - The new ``clk`` to ``apb_pclk`` crossing has no constraint. The held
+       set names ``u_regs.status_data[*]``, not a spare, so the snapshot flop
+       to the APB read register is timed as a synchronous path and fails
+       setup by about 300 ps, and ``crossings`` reports it unlisted. The
+       name in the shared SDC would match nothing in releases 1.0 to 1.2.
+     - medium
+     - Release 1.3 has its own mode constraints
+       (``constraints/tce_stall_func.sdc`` and ``tce_stall_shift.sdc``, which
+       add the flop on net ``stall_snapshot`` to the held set) and its own
+       crossing list with a qualified entry naming the flop, generated from
+       the plan and held to the build in CI.
+     - Sign-off ``slack``, ``constrained`` and ``crossings`` on the 1.3
+       configuration; the configurations of 1.0 to 1.2 read the shared files
+       unchanged.
+   * - DR-28
+     - A reset on the snapshot tears a read. After the core answers a
+       ``FRAME_SEARCHED`` read of a stalled frame, ``rst_n`` falls and a reset
+       snapshot clears within about 1.35 ns, while the APB side learns of the
+       reset only two ``apb_pclk`` edges later and completes the read with
+       bit 21 at 0 beside the frame's number, or with the bit changing while
+       it is sampled.
+     - medium
+     - The snapshot has no reset, like the rest of ``status_data``, and loads
+       only when the core answers. The two flags keep their synchronous
+       reset.
+     - The patched bench's core reset swept across each ``apb_pclk`` cycle
+       between the core's answer and completion, in a run that sign-off's
+       ``gatesim`` repeats on the synthesized and the final netlist, with the
+       bad input ``stall_snapshot_reset``.
+   * - DR-29
+     - The release 1.2 routing method rips up every changed net. In 1.3 those
+       are timed start nets, whose sinks would all get new wiring at 73.7%
+       utilization with no resize, against +11.7 ps of setup. An SLVT x2
+       spare doubles a tight tap's pin load, and moving a spare to clear a
+       router marker breaks the frozen placement and base layers.
+     - medium
+     - A tapped net keeps its wiring: its new pins and its nearest old pin
+       are routed as a branch net of their own against the held wiring, and
+       the branch's wiring is added to the net. Every tap is timed with its
+       branch's load before the layout run and taken only with 20 ps of
+       setup left, one branch to a net, and the one tight tap
+       (``pix_tvalid``) takes a BUFx2. Only nets that lose a pin are rerouted
+       whole, and no cell moves.
+     - Sign-off ``frozen`` (placement, base layers, netlist and every layer
+       with only the used spares and changed nets excepted) and ``goals`` (no
+       cell added, removed, moved or resized; nets rerouted within the
+       plan's count). ``make stall-slack`` gives every tapped and rerouted
+       net's slack before and after, and ``make worst-paths`` compares the
+       1.3 views with 1.2's.
 
 The same reading found that the tag is opaque and that no rule bounds the
 length of a frame, so the frame statistics counts saturate at all ones
