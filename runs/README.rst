@@ -264,13 +264,26 @@ markers in the flow's rows and the kit's deck in sign-off's rows.
      - 0 router, 0 deck
      - 10,725 um2 of cells
      - 72,953 placed
+   * - `020 <020_stall_stage.rst>`_, the stall flag of release 1.3 on run 019's release 1.2 build (development build, not a release)
+     - be53e21 with ``eco/frame_stats/rtl.patch`` and ``eco/stall/rtl.patch``
+     - 7599762 (stage), 24530f3 (bench)
+     - sign-off of ``tce_stall``: SIGNOFF PASS; every own check of the stall build passed
+     - +11.7
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 10,725 um2 of cells
+     - 0 added, 60 nets routed, 0 moved
 
 ``placed.png`` (``make picture``) is the placement of run 013, and ``routed.png`` (``make
 routed-picture``) the routed layout of release 1.1 (run 017): RAM rows on the north edge with their
 pin channels, the west and east pin bands and the south pins. ``spares.png`` (``make spares
 SPARES_TARGETS=spares-picture``) is the layout of release 1.2 with each spare cluster circled:
-full clusters in white, channel clusters in yellow and SLVT clusters in magenta. The power grid is
-left out of all three so that the cells and wires show.
+full clusters in white, channel clusters in yellow and SLVT clusters in magenta. ``stall.png``
+(``make stall STALL_TARGETS=stall-picture``, its west crop) is the west of the die in run 020,
+dimmed, with the wiring that the stall flag adds to release 1.2 in yellow and the used spares
+circled in red. The power grid is left out of all of them so that the cells and wires show.
 
 ``make ci`` through ``.ci/run`` from a fresh clone of 2190076 with an empty HOME took 11 minutes
 31 seconds beside run 014: the flow through detailed routing and the ECO, the gate on the routed

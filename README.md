@@ -10,7 +10,8 @@ evaluator lanes, which score eight candidate endpoint sets. The macro is one fla
 in a row at a pitch of 237.6 um in the SoC, one per 4K120 stream. From release 1.1, two registers give
 software the number of blocks of each frame that left through the reuse test and that went to the
 search. From release 1.2, 1,544 spare cells in 164 clusters let a later fix be made in the metal
-and via layers alone.
+and via layers alone. Release 1.3, still to be made, uses 25 of them for a flag that tells
+software whether ingress took a waiting beat late in a frame (`FRAME_SEARCHED` bit 21).
 
 ![Layout of release 1.2 (drawn from run 018's build, whose final DEF is byte for byte that of run 019): RAM rows on the north edge, pin bands west and east, scan and APB pins south; spare clusters circled, full in white, channel in yellow, SLVT in magenta](runs/spares.png)
 
@@ -23,6 +24,14 @@ aab34bb builds and signs off release 1.0 (`signoff/tce.toml`, `build/flow`), rel
 `signoff run --release` on that build for each configuration (run 019). Release 1.1 is commit
 f7228dc (run 017) and release 1.0 commit 2190076 (run 014). The releases, their commits and runs
 are listed in `doc/releases.rst`. `signoff/pending` is empty.
+
+**Release 1.3 in progress.** The stall flag (`eco/stall/`, `signoff/tce_stall.toml`,
+`build/stall`) is built from 25 of release 1.2's spares with only metal and via masks new. On the
+development build (run 020, stage of 7599762, bench of 24530f3) its sign-off gave SIGNOFF PASS and
+every own check of the stall build passed, with release 1.2's worst setup (+11.7 ps) and hold
+(+3.1 ps) unchanged and only M2 to M7 and V1 to V6 different from release 1.2's GDS. The clean
+`make signoff` of releases 1.0 to 1.3 and `signoff run --release` on each configuration have not
+been run, so release 1.3 has no commit yet.
 
 ## Targets and results
 
@@ -115,8 +124,10 @@ detailed routing on that database, proves its netlist equal to the patched RTL, 
 check and its bad inputs on it, and holds the `[frozen]` exceptions to the build. It then builds
 release 1.2's spare stage through detailed routing on the frame statistics layout, runs the spare
 check and the scan check with their bad inputs on it, and holds its `[frozen]` exceptions to the
-build. Last come `signoff run --only lock,design,bench,coverage,mutants` for the three
-configurations. The whole
+build. It then builds release 1.3's stall stage on the spare layout, compares its GDS with release
+1.2's layer by layer with the mask check's bad input, runs the spare and scan checks on it, and
+holds its generated sign-off parts to the build. Last come `signoff run --only
+lock,design,bench,coverage,mutants` for the four configurations. The whole
 sign-off is `make signoff`, which CI does not run for its length.
 
 | Command | Builds |
@@ -125,7 +136,9 @@ sign-off is `make signoff`, which CI does not run for its length.
 | `make views` | GDS, LEF abstract, Liberty at SS, TT and FF in both modes, netlist, SPEF, chain listing and the hand-off SDC |
 | `make frame-stats` | release 1.1: the patched copy, its synthesis and the ECO stage on release 1.0's database (`FRAME_STATS_TARGETS="views"` for its views) |
 | `make spares` | release 1.2: the spare stage on release 1.1's database (`SPARES_TARGETS="views"` for its views and spare listing) |
-| `make signoff` | everything from a clean checkout, the three sign-offs and the project's own checks on the three layouts |
+| `make stall` | release 1.3: the patched copy, its synthesis and the stall stage on release 1.2's database (`STALL_TARGETS="views"` for its views and listings, `"stall-slack"` for the slack of the fix's nets) |
+| `make signoff` | everything from a clean checkout, the four sign-offs and the project's own checks on the four layouts |
+| `make bench-bad` | every bad input of every release's testbench, each of which must fail as it must (not in CI) |
 | `make worst-paths` | the ten worst setup paths at SS by unit, from the hand-off views |
 | `make -C tb` | the twelve testbench runs of release 1.0 in Verilator |
 | `make -C build/frame_stats/src/tb` | the same runs of the patched testbench, after `make frame-stats-src` |
@@ -135,7 +148,9 @@ The ECO keeps release 1.0's RTL, constraints and scripts as they are: its RTL, m
 testbench changes are patches in `eco/frame_stats/` that make applies to a copy under
 `build/frame_stats/src`, and its layout stage is `eco/frame_stats/eco.tcl`. The spare stage of
 release 1.2 changes no RTL; its plan, placement and routing are in `eco/spares/`, and its build is
-`build/spares`.
+`build/spares`. Release 1.3's RTL and testbench changes are patches in `eco/stall/`, applied after
+release 1.1's to a copy under `build/stall/src`, and its plan, reconnection and routing are in
+`eco/stall/`.
 
 The project needs the machine's `signoff` command, which is its sign-off (only SIGNOFF PASS is
 signed off), the ASAP7 kit and OpenROAD flow scripts under `$FLOW_HOME`, and the tools named in
