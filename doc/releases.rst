@@ -36,6 +36,10 @@ with every clone. Each release's run has a record in ``runs/``.
        and 1.1 build as before, and ``make signoff`` signs off 1.0, 1.1 and 1.2 in turn. The scan
        check now counts every flop, and the spare check is new.
 
+Release 1.3, the ingress stall flag made from release 1.2's spares (``eco/stall/``,
+``signoff/tce_stall.toml``), is not made yet. Run 020 signed it off on a development build, but the
+clean ``make signoff`` of the four configurations and ``--release`` on each have not been run.
+
 To build a release, check out its commit into an empty folder and run ``make signoff``. Release
 1.2's build folder holds the three layouts: ``build/flow`` is release 1.0's, ``build/frame_stats``
 release 1.1's and ``build/spares`` release 1.2's.
