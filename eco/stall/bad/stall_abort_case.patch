@@ -2,7 +2,7 @@ Bad input of the stall flag self-checks: no record is held back in the aborted f
 
 --- a/tb/tce_tb.sv
 +++ b/tb/tce_tb.sv
-@@ -1742,7 +1742,7 @@
+@@ -1747,7 +1747,7 @@
    function automatic bit stall_wanted(input int f);
      if (!is_test("reset_core") || frame_records(f) == 0) return 0;
      if (replaying) return 1;

@@ -2,7 +2,7 @@ Bad input of the stall flag self-checks: the APB resets in mid-traffic wait for 
 
 --- a/tb/tce_tb.sv
 +++ b/tb/tce_tb.sv
-@@ -1280,7 +1280,7 @@
+@@ -1285,7 +1285,7 @@
      int half;
      stage = $sformatf("APB reset in frame %0d", f);
      half = frame_blocks(f) / 2;

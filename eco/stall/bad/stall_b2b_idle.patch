@@ -2,7 +2,7 @@ Bad input of the stall flag self-checks: the reads after FRAME_SEARCHED start on
 
 --- a/tb/tce_tb.sv
 +++ b/tb/tce_tb.sv
-@@ -1793,7 +1793,7 @@
+@@ -1821,7 +1821,7 @@
      value[4] = stats_held[31:0];
      apb_expect(ADDR_FRAME_SEARCHED, stats_held[63:32], 0, what);
      for (int i = 0; i < 5; i++) begin

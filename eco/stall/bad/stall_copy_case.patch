@@ -2,7 +2,7 @@ Bad input of the stall flag self-checks: in apply a frame is offered only after 
 
 --- a/tb/tce_tb.sv
 +++ b/tb/tce_tb.sv
-@@ -1030,7 +1030,6 @@
+@@ -1035,7 +1035,6 @@
      apb_write(ADDR_APPLY, 32'h1, 0);
      apply_early[f] = egress_frame < f;
      if (refuse_checks) begin

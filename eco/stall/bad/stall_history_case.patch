@@ -2,7 +2,7 @@ Bad input of the stall flag self-checks: in hist_timing the records follow each 
 
 --- a/tb/tce_tb.sv
 +++ b/tb/tce_tb.sv
-@@ -411,12 +411,7 @@
+@@ -414,12 +414,7 @@
  
    function automatic int hist_gap_draw();
      int r;

@@ -2,7 +2,7 @@ Bad input of the stall flag self-checks: a one-block frame is offered 200 cycles
 
 --- a/tb/tce_tb.sv
 +++ b/tb/tce_tb.sv
-@@ -2011,6 +2011,10 @@
+@@ -2045,6 +2045,10 @@
  
    task automatic offer_frame(input int f);
      pix_start_delay = random_timing ? pick(STREAM_SEQUENCE, 0, 120) : 0;

@@ -2,7 +2,7 @@ Bad input of the stall flag self-checks: back-pressure starts with the first fra
 
 --- a/tb/tce_tb.sv
 +++ b/tb/tce_tb.sv
-@@ -557,9 +557,7 @@
+@@ -560,9 +560,7 @@
  
        // egress ready
        if (is_test("backpressure")) begin

@@ -2,7 +2,7 @@ Bad input of the stall flag self-checks: back-pressure starts only once the last
 
 --- a/tb/tce_tb.sv
 +++ b/tb/tce_tb.sv
-@@ -557,7 +557,7 @@
+@@ -560,7 +560,7 @@
  
        // egress ready
        if (is_test("backpressure")) begin

@@ -2,7 +2,7 @@ Bad input of the stall flag self-checks: in the workload the source leaves one i
 
 --- a/tb/tce_tb.sv
 +++ b/tb/tce_tb.sv
-@@ -402,7 +402,7 @@
+@@ -405,7 +405,7 @@
    // Timing of the sources
    function automatic int pix_gap_draw();
      int r;

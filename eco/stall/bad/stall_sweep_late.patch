@@ -2,7 +2,7 @@ Bad input of the stall flag self-checks: each core reset of the sweep falls six 
 
 --- a/tb/tce_tb.sv
 +++ b/tb/tce_tb.sv
-@@ -1835,6 +1835,7 @@
+@@ -1863,6 +1863,7 @@
      answer = sample_edge + 2 * period;
      if (slot == 0) fall = answer + period + period / 2;
      else fall = clk_edge_after(request + slot * to_ps(2.0 * APB_HALF_NS) + to_ps(APB_HALF_NS)) - period / 2;
