@@ -12,7 +12,9 @@ The stall stage (``eco/stall/``) was developed on a copy of run 019's build fold
 The layout comes from the stage as committed in 7599762, and the bench from 24530f3. The sign-off
 gave SIGNOFF PASS with 29 checks passed (bench, gatesim, coverage and mutants on the patched bench
 included), and so did ``--release`` on the same build, with 30 checks passed and the record
-compared (report.json release: true, ended 13:01 UTC). Every own check of the stall build passed. This is not the release run: ``make
+compared (report.json release: true, ended 13:01 UTC). Every own check of the stall build passed. The bench of f6f78bb, which adds
+cases to that of 24530f3, passed sign-off bench, gatesim (24 of 24), coverage and mutants on the
+same build. This is not the release run: ``make
 signoff`` from a clean checkout of four configurations did not fit in the session, so release
 1.3 has no commit yet (see Open).
 
