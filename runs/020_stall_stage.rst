@@ -158,5 +158,14 @@ Open
 * The tap estimates are lumped loads and missed the two reset taps by 11 ps.
 * Ten of the used spares are SLVT gates of clusters meant for colour conversion, reuse and
   candidate fixes. 390 SLVT gates remain.
+* No mutant of sign-off's draw landed in the stall flag logic. Twelve mutants of it made by hand
+  over the twelve runs left two survivors, the ``frame_open`` term of ``late_wait`` and the open
+  flag's reset, which the gating in ``tce_stall_flag`` seems to cover; neither is proved
+  equivalent.
+* The bench infers a stall's cause from the blocks and the egress and history streams, since the
+  ports don't show it. The DR-28 sweep runs at one phase window of the two clocks, and an aborted
+  frame's flag shows only through the frame after it.
+* The release 1.3 bench reads the vectors of release 1.1's copy, so ``make frame-stats-src`` must
+  come first, as ``make stall-src`` does not bring it.
 * The branch routing relies on shorts between a net and its branch, which the router reports and
   the stage accepts by net name; the whole-die check after splicing is what clears them.
