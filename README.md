@@ -84,7 +84,24 @@ them, and release 1.0's own bench catches an APB reset that leaves the `STATUS` 
 No decision can be registered in the closing cycle of a frame: the specification gives the
 argument, and a bench assertion in every run of `make -C tb` checks it.
 
+Closed for release 1.3 on the development build only (run 020: stage of 7599762, bench of
+f6f78bb): the `tce_stall` sign-off, with and without `--release`, with `[frozen]` on base layers
+and the goals (no cell added, removed, moved or resized, 60 nets routed), and every project check
+on its layout, the new mask check against release 1.2's GDS and its bad input included. `make
+bench-bad` passed once for releases 1.0, 1.1 and 1.3 (77 minutes). A metal-only fix with the
+spares has now been made and routed.
+
 Open, not judged or only estimated:
+
+- Release 1.3 is not made: the clean `make signoff` of the four configurations and `--release` on
+  each have not been run.
+- The stall fix's tap estimates are lumped loads. The two reset taps lost 11 ps more than
+  estimated and keep 36.2 ps. Ten used spares are SLVT gates meant for colour conversion, reuse and
+  candidate fixes. The branch routing accepts shorts between a net and its own branch, which a
+  whole-die check after splicing clears (run 020).
+- No mutant of sign-off's draw lands in the stall flag logic. Of twelve mutants made by hand, two
+  survive, and they look equivalent without proof. The core-reset sweep across the read handshake
+  covers one phase window.
 
 - The RAMs have typical-only timing and power views in the kit, and no layout: paths through them,
   power and IR drop are estimates, and the GDS holds empty cells for them.
@@ -94,11 +111,10 @@ Open, not judged or only estimated:
   the views hand off.
 - Scan capture was not simulated; no test patterns or fault coverage exist.
 - The spare count is 2.2% of the start cells, above the plan's estimate of about 1.5%, because of
-  the SLVT grid over three large units. No metal-only fix has been made with the spares, so the
-  route of a fix from a spare to its loads is untried. A spare flop's clock join reaches up to
+  the SLVT grid over three large units. A spare flop's clock join reaches up to
   26 um, which made one gated leaf of search lane 0 4.9 ps later at SS (run 019).
-- The bench's bad inputs (`make -C tb bad` and, on the patched copy, about 26 minutes) are run by
-  hand, not in CI or by `make signoff`; the closing-cycle assertion is in the bench alone, not in
+- The bench's bad inputs (`make bench-bad`, 77 minutes over three releases) are run by hand, not
+  in CI or by `make signoff`; the closing-cycle assertion is in the bench alone, not in
   sign-off's runs of it.
 - The ECO of release 1.1 finds changed registers by simulated words and by a list of the registers
   that the patch changes; only the equivalence check of the result proves the selection.
