@@ -8,8 +8,8 @@ STALL_PATCHES := $(FRAME_STATS_PATCHES) $(sort $(wildcard eco/stall/*.patch))
 
 .PHONY: stall-src
 
-# Patched copy
-stall-src: $(STALL)/design.json
+# Patched copy. Its bench reads the vectors of release 1.1's copy, so that copy comes first.
+stall-src: $(FRAME_STATS)/design.json $(STALL)/design.json
 
 $(STALL_SRC)/inputs.sum: $(FRAME_STATS_SOURCES) $(wildcard tb/vectors/*/*) $(STALL_PATCHES) \
 	eco/frame_stats/design_json.py FORCE
@@ -34,12 +34,13 @@ stall: $(STALL)/design.json
 	$(STALL_MAKE) $(STALL_TARGETS)
 
 # In CI: the stage through detailed routing with its reports, the mask comparison with its bad input,
-# the spare and scan checks on the stage's layout, and the [frozen] exceptions against the build
+# the spare and scan checks on the stage's layout, and the [frozen] exceptions and the table of spares left
+# against the build
 ci-stall: $(STALL)/design.json
 	$(SPARES_MAKE) $(SPARES)/views/tce.gds
 	$(STALL_MAKE) eco check-reports $(STALL)/views/tce.gds check-masks check-masks-bad check-spares check-scan \
 	    check-scan-dropped-bad check-scan-spare-used-bad
-	$(MAKE) stall-except
+	$(MAKE) stall-except stall-spares-left stall-spares-left-bad
 
 # The release build's sign-off ends with release 1.3's, in a make of its own.
 ifeq ($(RELEASE_BUILD)$(SPARES_START)$(STALL_START),)
@@ -165,3 +166,19 @@ stall-slack: $(BUILD)/eco/final.def
 	$(call stall_slack,after_shift_fast,$(BUILD)/eco/final.odb,$(BUILD)/eco/final.spef,$(SDC_SHIFT),fast)
 	python3 eco/stall/slack_table.py $(BUILD)/eco/changed_nets.txt $(STALL_SLACK_DIR) $(STALL_SLACK_DIR)/slack.txt
 endif
+
+# The integration guide's table of the spares left, held to the stall build. The bad input marks one
+# more spare used, and the comparison must then fail.
+SPARES_LEFT_ARGS = --clusters $(SPARES)/plan/clusters.tsv --registers $(SPARES)/plan/registers.tsv \
+	--document doc/integration.rst
+.PHONY: stall-spares-left stall-spares-left-bad
+
+stall-spares-left:
+	python3 scripts/spares_left.py --spares $(STALL)/eco/spares.txt $(SPARES_LEFT_ARGS) --out $(STALL)/eco/spares_left.rst
+
+stall-spares-left-bad:
+	awk -F'\t' 'BEGIN { OFS = "\t" } !done && $$3 == "inv" && $$NF == "-" { $$NF = "bad"; done = 1 } { print }' \
+	    $(STALL)/eco/spares.txt > $(STALL)/eco/spares_bad.txt
+	! python3 scripts/spares_left.py --spares $(STALL)/eco/spares_bad.txt $(SPARES_LEFT_ARGS) \
+	    --out $(STALL)/eco/spares_left_bad.rst
+	@echo "stall-spares-left-bad: the table of a listing with one more spare used fails, as it must"
