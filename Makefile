@@ -31,6 +31,7 @@ include eco/spares/spares.mk
 include eco/stall/stall.mk
 include eco/stall/masks.mk
 include eco/stall/bench_bad.mk
+include eco/stall/mutants.mk
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 

@@ -34,13 +34,13 @@ stall: $(STALL)/design.json
 	$(STALL_MAKE) $(STALL_TARGETS)
 
 # In CI: the stage through detailed routing with its reports, the mask comparison with its bad input,
-# the spare and scan checks on the stage's layout, and the [frozen] exceptions and the table of spares left
-# against the build
+# the spare and scan checks on the stage's layout, the [frozen] exceptions and the table of spares left
+# against the build, and the proofs of the stall flag's equivalent mutants
 ci-stall: $(STALL)/design.json
 	$(SPARES_MAKE) $(SPARES)/views/tce.gds
 	$(STALL_MAKE) eco check-reports $(STALL)/views/tce.gds check-masks check-masks-bad check-spares check-scan \
 	    check-scan-dropped-bad check-scan-spare-used-bad
-	$(MAKE) stall-except stall-spares-left stall-spares-left-bad
+	$(MAKE) stall-except stall-spares-left stall-spares-left-bad stall-mutant-proof stall-mutant-proof-bad
 
 # The release build's sign-off ends with release 1.3's, in a make of its own.
 ifeq ($(RELEASE_BUILD)$(SPARES_START)$(STALL_START),)
