@@ -35,11 +35,16 @@ with every clone. Each release's run has a record in ``runs/``.
        wiring held (``eco/spares/``), signed off with ``signoff/tce_spares.toml``. Releases 1.0
        and 1.1 build as before, and ``make signoff`` signs off 1.0, 1.1 and 1.2 in turn. The scan
        check now counts every flop, and the spare check is new.
-
-Release 1.3, the ingress stall flag made from release 1.2's spares (``eco/stall/``,
-``signoff/tce_stall.toml``), is not made yet. Run 020 signed it off on a development build, but the
-clean ``make signoff`` of the four configurations and ``--release`` on each have not been run.
+   * - 1.3
+     - df76d5c
+     - run 021 (run 020 built the same layout on a development build)
+     - The ingress stall flag, ``FRAME_SEARCHED`` bit 21, made from 25 of release 1.2's spares
+       on its final database with every other net's wiring held (``eco/stall/``), signed off
+       with ``signoff/tce_stall.toml``. No cell is added, removed, moved or resized, and only the
+       M2 to M7 and V1 to V6 masks are new. Releases 1.0 to 1.2 build as before, and ``make
+       signoff`` signs off 1.0, 1.1, 1.2 and 1.3 in turn. The mask check is new, and the spare
+       and chain listings gain the used spares.
 
 To build a release, check out its commit into an empty folder and run ``make signoff``. Release
-1.2's build folder holds the three layouts: ``build/flow`` is release 1.0's, ``build/frame_stats``
-release 1.1's and ``build/spares`` release 1.2's.
+1.3's build folder holds the four layouts: ``build/flow`` is release 1.0's, ``build/frame_stats``
+release 1.1's, ``build/spares`` release 1.2's and ``build/stall`` release 1.3's.

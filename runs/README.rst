@@ -275,13 +275,25 @@ markers in the flow's rows and the kit's deck in sign-off's rows.
      - 0 router, 0 deck
      - 10,725 um2 of cells
      - 0 added, 60 nets routed, 0 moved
+   * - `021 <021_release_1_3.rst>`_, release 1.3: make signoff of the four configurations from an empty build, then --release on each
+     - be53e21 with ``eco/frame_stats/rtl.patch`` and ``eco/stall/rtl.patch``
+     - df76d5c
+     - sign-off of all four: SIGNOFF PASS, and PASS with --release; every own check passed on the four layouts
+     - +11.7
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 10,725 um2 of cells
+     - 72,953 placed; 0 added, 60 nets routed, 0 moved
 
 ``placed.png`` (``make picture``) is the placement of run 013, and ``routed.png`` (``make
 routed-picture``) the routed layout of release 1.1 (run 017): RAM rows on the north edge with their
 pin channels, the west and east pin bands and the south pins. ``spares.png`` (``make spares
 SPARES_TARGETS=spares-picture``) is the layout of release 1.2 with each spare cluster circled:
 full clusters in white, channel clusters in yellow and SLVT clusters in magenta. ``stall.png``
-(``make stall STALL_TARGETS=stall-picture``, its west crop) is the west of the die in run 020,
+(``make stall STALL_TARGETS=stall-picture``, its west crop) is the west of the die in run 020
+(run 021's build drew the same pixels),
 dimmed, with the wiring that the stall flag adds to release 1.2 in yellow and the used spares
 circled in red. The power grid is left out of all of them so that the cells and wires show.
 

@@ -10,104 +10,100 @@ evaluator lanes, which score eight candidate endpoint sets. The macro is one fla
 in a row at a pitch of 237.6 um in the SoC, one per 4K120 stream. From release 1.1, two registers give
 software the number of blocks of each frame that left through the reuse test and that went to the
 search. From release 1.2, 1,544 spare cells in 164 clusters let a later fix be made in the metal
-and via layers alone. Release 1.3, still to be made, uses 25 of them for a flag that tells
-software whether ingress took a waiting beat late in a frame (`FRAME_SEARCHED` bit 21).
+and via layers alone. From release 1.3, 25 of them make a flag that tells software whether ingress
+took a waiting beat late in a frame (`FRAME_SEARCHED` bit 21), with only metal and via masks new.
 
 ![Layout of release 1.2 (drawn from run 018's build, whose final DEF is byte for byte that of run 019): RAM rows on the north edge, pin bands west and east, scan and APB pins south; spare clusters circled, full in white, channel in yellow, SLVT in magenta](runs/spares.png)
 
-**Status: signed off, release 1.2.** Release 1.2 is commit aab34bb: release 1.1 with spare cells
-in sites that fill held, for fixes in the metal and via layers alone, placed and routed on release
-1.1's final database with every other net's wiring held. `make signoff` from a clean checkout of
-aab34bb builds and signs off release 1.0 (`signoff/tce.toml`, `build/flow`), release 1.1
-(`signoff/tce_frame_stats.toml`, `build/frame_stats`) and release 1.2 (`signoff/tce_spares.toml`,
-`build/spares`) in turn; all three gave SIGNOFF PASS with every project check passing, and so did
-`signoff run --release` on that build for each configuration (run 019). Release 1.1 is commit
-f7228dc (run 017) and release 1.0 commit 2190076 (run 014). The releases, their commits and runs
-are listed in `doc/releases.rst`. `signoff/pending` is empty.
-
-**Release 1.3 in progress.** The stall flag (`eco/stall/`, `signoff/tce_stall.toml`,
-`build/stall`) is built from 25 of release 1.2's spares with only metal and via masks new. On the
-development build (run 020, stage of 7599762, bench of 24530f3) its sign-off gave SIGNOFF PASS and
-every own check of the stall build passed, with release 1.2's worst setup (+11.7 ps) and hold
-(+3.1 ps) unchanged and only M2 to M7 and V1 to V6 different from release 1.2's GDS. The clean
-`make signoff` of releases 1.0 to 1.3 and `signoff run --release` on each configuration have not
-been run, so release 1.3 has no commit yet.
+**Status: signed off, release 1.3.** Release 1.3 is commit df76d5c: release 1.2 with the ingress
+stall flag built from 25 of its spares on its final database, with no cell added, removed, moved
+or resized and every other net's wiring held, so that only the M2 to M7 and V1 to V6 masks are
+new. `make signoff` from a clean checkout of df76d5c builds and signs off release 1.0
+(`signoff/tce.toml`, `build/flow`), release 1.1 (`signoff/tce_frame_stats.toml`,
+`build/frame_stats`), release 1.2 (`signoff/tce_spares.toml`, `build/spares`) and release 1.3
+(`signoff/tce_stall.toml`, `build/stall`) in turn; all four gave SIGNOFF PASS with every project
+check passing, and so did `signoff run --release` on that build for each configuration (run 021).
+Release 1.2 is commit aab34bb (run 019), release 1.1 commit f7228dc (run 017) and release 1.0
+commit 2190076 (run 014). The releases, their commits and runs are listed in `doc/releases.rst`.
+`signoff/pending` is empty.
 
 ## Targets and results
 
-Release 1.2 (the spare layout, run 019 on aab34bb) beside release 1.1 (run 017 on f7228dc), at SS
-0.63 V 100 C unless named. Release 1.0's figures are in runs/017_release_1_1.rst. The RAMs have
-typical-only views, so figures on paths through them, power and IR drop are estimates.
+Release 1.3 (the stall flag, run 021 on df76d5c) beside release 1.2 (the spare layout, the same
+run), at SS 0.63 V 100 C unless named. Release 1.0's figures are in runs/017_release_1_1.rst and
+release 1.1's in runs/019_release_1_2.rst. The RAMs have typical-only views, so figures on paths
+through them, power and IR drop are estimates.
 
-| Target | Limit | Release 1.2 | Release 1.1 | Where |
+| Target | Limit | Release 1.3 | Release 1.2 | Where |
 |---|---|---|---|---|
-| Core clock, setup at SS, func | 673.4 ps, slack >= 0 | +11.7 ps, TNS 0 | +11.9 ps | sign-off `slack` |
-| Hold, all corners | slack >= 0 | +3.1 ps at FF, +14.4 ps at SS | +3.3 ps at FF, +14.1 ps at SS | sign-off `slack` |
-| Scan shift at 200 MHz, both clocks | slack >= 0 | setup +318.0 ps at SS, hold +3.1 ps at FF | setup +318.2 ps | sign-off `slack` |
+| Core clock, setup at SS, func | 673.4 ps, slack >= 0 | +11.7 ps, TNS 0 | +11.7 ps | sign-off `slack` |
+| Hold, all corners | slack >= 0 | +3.1 ps at FF, +14.3 ps at SS | +3.1 ps at FF, +14.4 ps at SS | sign-off `slack` |
+| Scan shift at 200 MHz, both clocks | slack >= 0 | setup +317.8 ps at SS, hold +3.1 ps at FF | setup +318.0 ps | sign-off `slack` |
 | Uncertainty, port budgets, driver, load, 5% OCV | as specified | met | met | sign-off `sdc`, `constrained` |
-| Clock insertion delay | <= 380 ps | 288.8 ps mean arrival (sign-off); 309.4 ps latest (own check) | 288.4 ps; 304.5 ps | sign-off `clocks`, `make check-clock` |
-| Clock skew | <= 60 ps | 35.8 ps (sign-off); 37.0 ps (own check) | 34.0 ps; 32.2 ps | sign-off `clocks`, `make check-clock` |
-| Port registers from the mean arrival | <= 33.7 ps | 15.6 ps | 15.4 ps | sign-off `clocks` |
+| Clock insertion delay | <= 380 ps | 288.8 ps mean arrival (sign-off); 309.4 ps latest (own check) | same | sign-off `clocks`, `make check-clock` |
+| Clock skew | <= 60 ps | 35.8 ps (sign-off); 37.0 ps (own check) | same | sign-off `clocks`, `make check-clock` |
+| Port registers from the mean arrival | <= 33.7 ps | 15.6 ps | 15.6 ps | sign-off `clocks` |
 | Static IR drop per rail | <= 2% | 1.21% | 1.21% | sign-off `ir` |
-| SLVT share | <= 32% | 9.9% of the final cells | 9.5% | `make check-targets` |
+| SLVT share | <= 32% | 9.9% of the final cells | 9.9% | `make check-targets` |
 | Reuse latency, throughput, full search | 22 cycles; 8; 128 lane-cycles | 19; 8; 16 x 8 = 128 | same | testbench workload, sign-off `goals` |
 | Outline, pins, pitch, clock pin, layers | as planned | unchanged (sign-off `frozen`: ports, pins, pin order, outline) | unchanged from 1.0 | sign-off `frozen`, `make check-floorplan`, `make check-targets` |
-| Spares: start cells moved, resized, removed | 0 | 0, 0, 0; netlist, clock tree and every layer M1 to M9 held but for the spare nets | - | sign-off `frozen`, `goals` |
-| Spares: cells added, nets routed | 1,544; 459 (plan) | 1,544 and 459 | - | sign-off `frozen`, `goals` |
-| Spares: every start register within 20 um of a full or channel cluster | 20 um | 19.83 um furthest | - | `make check-spares` |
-| Size | about 80,000 placed instances | 72,953 placed cells and 11 RAMs, 73.7% | 71,409, 72.9% | sign-off `placement`, `size` |
+| Metal-only fix: start cells added, moved, resized, removed | 0 | 0, 0, 0, 0; base layers, placement, clock tree and netlist held but for the used spares | - | sign-off `frozen`, `goals` |
+| Metal-only fix: nets routed, masks | 60 (plan); metal and via only | 60; M2 to M7 and V1 to V6 new, base layers, M1, M8 and M9 unchanged | - | sign-off `goals`, `make check-masks` |
+| Fix's taps: setup kept on a tapped net | 20 ps (plan) | 23.9 ps least (`pix_tvalid`) | - | `make stall-slack` (run 020) |
+| Spares: every start register within 20 um of a full or channel cluster | 20 um | 19.83 um furthest; 25 used, 1,191 gates and flops left | 19.83 um; 1,544 and 459 nets | `make check-spares` |
+| Size | about 80,000 placed instances | 72,953 placed cells and 11 RAMs, 73.7% | same | sign-off `placement`, `size` |
 | Routing, DRC, LVS | clean | 0 router markers, DRC 0, LVS pass | same | sign-off `routing`, `drc`, `lvs` |
 | Timing views against flat timing | within 10 ps | pass, both modes, three corners | pass | `make check-views` |
 | Hand-off SDC | loads with the views alone | 7 of 7 checks in each of six files | same | `make check-handoff-sdc` |
-| Function | bit-exact with the C model | 12 of 12 runs on RTL, synthesized and final netlists | same, and the saturation run | sign-off `bench`, `gatesim`, `equiv`, `rtl` |
+| Function | bit-exact with the C model | 12 of 12 runs on RTL, synthesized and final netlists, with the stall flag checked frame by frame | 12 of 12 | sign-off `bench`, `gatesim`, `equiv`, `rtl` |
 | Coverage and mutants | 90%; 26 of 30 and 14 of 20 | lines 100%, branches 99.4%; 30 of 30 and 20 of 20 | same | sign-off `coverage`, `mutants` |
 
-Power on the workload at TT is 66.05 mW (65.78 mW in release 1.1), of which 30.7 mW is the RAMs'
-stated power; the spares add 0.09 mW in the clock tree and 7 uW of leakage. The ten worst setup
-paths at SS are those of release 1.1, in the colour conversion, the reuse refit and the candidate
-stage, none moved by more than 0.5 ps; on the hand-off views the worst is 6.3 ps in both
-(`make worst-paths`, runs/019_release_1_2.rst).
+Power on the workload at TT is 66.05 mW in releases 1.2 and 1.3 (65.78 mW in release 1.1), of
+which 30.7 mW is the RAMs' stated power; the spares add 0.09 mW in the clock tree and 7 uW of
+leakage. The ten worst setup paths at SS are those of release 1.1, in the colour conversion, the
+reuse refit and the candidate stage; the stall flag moved none of them by more than 0.4 ps, and on
+the hand-off views the worst is 6.0 ps (6.3 ps in release 1.2; `make worst-paths`,
+runs/021_release_1_3.rst). The stall flag's wiring adds 674 um.
 
 The placed size is below the 80,000 instances of the plan: fixing the hold buffers at their cause
 (scan chains ordered by clock tree leaf, run 010) took them from 9,488 to 2,477.
 
 ## Closed and open
 
-Closed: every check of the sign-off command for the three configurations, with and without
-`--release`, `[frozen]` and the goals of both later releases included, and every project check on
-the three layouts: floorplan, clock, reset in four states, scan shift with each chain on its own
+Closed: every check of the sign-off command for the four configurations, with and without
+`--release`, `[frozen]` and the goals of the three later releases included, and every project check
+on the four layouts: floorplan, clock, reset in four states, scan shift with each chain on its own
 clock and every flop on a chain but the unused spares, views against flat timing, hand-off SDC,
-abstract, instance pitch, the targets check, the ten worst paths, the spare check, each seen to
-fail on its kept bad input, and the saturation run of the frame statistics. The six self-checks of
-the frame statistics bench that had not been seen to fail now each have a bad input that fails
-them, and release 1.0's own bench catches an APB reset that leaves the `STATUS` handshake waiting.
-No decision can be registered in the closing cycle of a frame: the specification gives the
-argument, and a bench assertion in every run of `make -C tb` checks it.
+abstract, instance pitch, the targets check, the ten worst paths, the spare check and the mask
+check, each seen to fail on its kept bad input, and the saturation run of the frame statistics
+(run 021). The six self-checks of the frame statistics bench that had not been seen to fail now
+each have a bad input that fails them, and release 1.0's own bench catches an APB reset that leaves
+the `STATUS` handshake waiting. No decision can be registered in the closing cycle of a frame: the
+specification gives the argument, and a bench assertion in every run of `make -C tb` checks it.
 
-Closed for release 1.3 on the development build only (run 020: stage of 7599762, bench of
-f6f78bb): the `tce_stall` sign-off, with and without `--release`, with `[frozen]` on base layers
-and the goals (no cell added, removed, moved or resized, 60 nets routed), and every project check
-on its layout, the new mask check against release 1.2's GDS and its bad input included. `make
-bench-bad` passed once for releases 1.0, 1.1 and 1.3 (77 minutes). A metal-only fix with the
-spares has now been made and routed.
+Closed for release 1.3: a metal-only fix made from the spares and routed with every other net's
+wiring held, the stall flag checked frame by frame in every bench run on RTL and both netlists,
+and `make bench-bad` passed once for releases 1.0, 1.1 and 1.3 (77 minutes, run 020). The two hand
+mutants of the stall flag that the bench did not catch are proved equivalent by k-induction
+(`make stall-mutant-proof`, in CI, run 022), and the integration guide's table of spares left by
+function and region is held to the build in CI.
 
 Open, not judged or only estimated:
 
-- Release 1.3 is not made: the clean `make signoff` of the four configurations and `--release` on
-  each have not been run.
 - The stall fix's tap estimates are lumped loads. The two reset taps lost 11 ps more than
   estimated and keep 36.2 ps. Ten used spares are SLVT gates meant for colour conversion, reuse and
   candidate fixes. The branch routing accepts shorts between a net and its own branch, which a
   whole-die check after splicing clears (run 020).
-- No mutant of sign-off's draw lands in the stall flag logic. Of twelve mutants made by hand, two
-  survive, and they look equivalent without proof. The core-reset sweep across the read handshake
-  covers one phase window.
+- No mutant of sign-off's draw lands in the stall flag logic. The proofs of the two equivalent hand
+  mutants cover a cut of the design (reset synchronizer, ingress, egress and the flag, every other
+  input free), with a structural check that the flag reaches nothing else. The core-reset sweep across
+  the read handshake covers one phase window.
 
 - The RAMs have typical-only timing and power views in the kit, and no layout: paths through them,
   power and IR drop are estimates, and the GDS holds empty cells for them.
 - The DRC deck ran on part of the die, as sign-off chooses; ASAP7 has no antenna rules and no LVS
   deck (sign-off traced metal to the cell pins).
-- Setup margin is thin: +11.7 ps at SS by sign-off's extraction, +6.3 ps by the flow's SPEF that
+- Setup margin is thin: +11.7 ps at SS by sign-off's extraction, +6.0 ps by the flow's SPEF that
   the views hand off.
 - Scan capture was not simulated; no test patterns or fault coverage exist.
 - The spare count is 2.2% of the start cells, above the plan's estimate of about 1.5%, because of
@@ -141,8 +137,9 @@ check and its bad inputs on it, and holds the `[frozen]` exceptions to the build
 release 1.2's spare stage through detailed routing on the frame statistics layout, runs the spare
 check and the scan check with their bad inputs on it, and holds its `[frozen]` exceptions to the
 build. It then builds release 1.3's stall stage on the spare layout, compares its GDS with release
-1.2's layer by layer with the mask check's bad input, runs the spare and scan checks on it, and
-holds its generated sign-off parts to the build. Last come `signoff run --only
+1.2's layer by layer with the mask check's bad input, runs the spare and scan checks on it, holds
+its generated sign-off parts and the integration guide's table of spares left to the build, and
+proves the stall flag's two equivalent hand mutants, each with its bad input. Last come `signoff run --only
 lock,design,bench,coverage,mutants` for the four configurations. The whole
 sign-off is `make signoff`, which CI does not run for its length.
 
@@ -154,6 +151,8 @@ sign-off is `make signoff`, which CI does not run for its length.
 | `make spares` | release 1.2: the spare stage on release 1.1's database (`SPARES_TARGETS="views"` for its views and spare listing) |
 | `make stall` | release 1.3: the patched copy, its synthesis and the stall stage on release 1.2's database (`STALL_TARGETS="views"` for its views and listings, `"stall-slack"` for the slack of the fix's nets) |
 | `make signoff` | everything from a clean checkout, the four sign-offs and the project's own checks on the four layouts |
+| `make stall-mutant-proof` | the k-induction proofs that the stall flag's two surviving hand mutants are equivalent, and a trace for the bad one (SymbiYosys) |
+| `make stall-spares-left` | the table of spares left by function and region, compared with the integration guide's |
 | `make bench-bad` | every bad input of every release's testbench, each of which must fail as it must (not in CI) |
 | `make worst-paths` | the ten worst setup paths at SS by unit, from the hand-off views |
 | `make -C tb` | the twelve testbench runs of release 1.0 in Verilator |
