@@ -369,9 +369,11 @@ run.
        only when the core answers. The two flags keep their synchronous
        reset.
      - The patched bench's core reset swept across each ``apb_pclk`` cycle
-       between the core's answer and completion, in a run that sign-off's
-       ``gatesim`` repeats on the synthesized and the final netlist, with the
-       bad input ``stall_snapshot_reset``.
+       between the core's answer and completion, in every ``clk`` interval of
+       each cycle and over five phase relations of the two clocks (run 022),
+       in a run that sign-off's ``gatesim`` repeats on the synthesized and the
+       final netlist, with the bad inputs ``stall_snapshot_reset``,
+       ``stall_sweep_phases`` and ``stall_sweep_relations``.
    * - DR-29
      - The release 1.2 routing method rips up every changed net. In 1.3 those
        are timed start nets, whose sinks would all get new wiring at 73.7%

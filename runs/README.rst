@@ -286,6 +286,17 @@ markers in the flow's rows and the kit's deck in sign-off's rows.
      - 0 router, 0 deck
      - 10,725 um2 of cells
      - 72,953 placed; 0 added, 60 nets routed, 0 moved
+   * - `022 <022_stall_checks.rst>`_, checks of release 1.3 added after the release: proofs of the stall flag's equivalent mutants, the table of spares left, the core-reset sweep over every phase
+     - as run 021
+     - a656767
+     - proofs: 2 equivalent, bad input not equivalent; bench, coverage, mutants and gatesim of the new bench pass on the development build
+     - +11.7
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 10,725 um2 of cells
+     - unchanged
 
 ``placed.png`` (``make picture``) is the placement of run 013, and ``routed.png`` (``make
 routed-picture``) the routed layout of release 1.1 (run 017): RAM rows on the north edge with their

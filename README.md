@@ -86,7 +86,8 @@ wiring held, the stall flag checked frame by frame in every bench run on RTL and
 and `make bench-bad` passed once for releases 1.0, 1.1 and 1.3 (77 minutes, run 020). The two hand
 mutants of the stall flag that the bench did not catch are proved equivalent by k-induction
 (`make stall-mutant-proof`, in CI, run 022), and the integration guide's table of spares left by
-function and region is held to the build in CI.
+function and region is held to the build in CI. The bench's core-reset sweep across a statistics
+read now reaches every `clk` interval of every `apb_pclk` slot (run 022).
 
 Open, not judged or only estimated:
 
@@ -97,7 +98,8 @@ Open, not judged or only estimated:
 - No mutant of sign-off's draw lands in the stall flag logic. The proofs of the two equivalent hand
   mutants cover a cut of the design (reset synchronizer, ingress, egress and the flag, every other
   input free), with a structural check that the flag reaches nothing else. The core-reset sweep across
-  the read handshake covers one phase window.
+  the read handshake reaches every clk interval of each apb_pclk slot and five phase relations of
+  the clocks, but each interval under one relation only, in simulations without delays (run 022).
 
 - The RAMs have typical-only timing and power views in the kit, and no layout: paths through them,
   power and IR drop are estimates, and the GDS holds empty cells for them.
