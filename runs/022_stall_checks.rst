@@ -106,5 +106,5 @@ CI
 
 ``.ci/run`` from a fresh clone of 85332b9 (the two new checks, before the new sweep) with an empty
 HOME passed in 30 minutes 54 seconds, with ``stall-spares-left``, its bad input, the mutant proofs
-and their bad input among the stall stage's checks. The run on the commit that adds this record,
-with the new sweep in the bench, follows below.
+and their bad input among the stall stage's checks. On b76c1d7, which adds this record and has
+the new sweep in the bench, it passed in 32 minutes 56 seconds.
