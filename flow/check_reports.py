@@ -3,11 +3,13 @@
 matches nothing, no illegal macro, no supply pin off its net, no unrouted net, and no router
 violation or negative slack that the pending list leaves out.
 
-Usage: check_reports.py PENDING STAGE_DIR LOG..
+Usage: check_reports.py [--name NAME] PENDING STAGE_DIR LOG..
+NAME is the sign-off configuration whose pending rows apply (default tce).
 STAGE_DIR holds summary.txt and check_setup.rpt of the last routed stage; the logs are those of
 every layout stage. Exit 0 when all holds, 1 when something fails, 2 when an input can't be read.
 """
 import fnmatch
+import math
 import re
 import sys
 
@@ -66,8 +68,17 @@ def listed(prefix, keys):
 
 def main():
     if len(sys.argv) < 4:
-        fail_to_read("usage: check_reports.py PENDING STAGE_DIR LOG..")
-    pending, stage_dir, logs = sys.argv[1], sys.argv[2], sys.argv[3:]
+        fail_to_read("usage: check_reports.py [--name NAME] PENDING STAGE_DIR LOG..")
+    arguments = sys.argv[1:]
+    if arguments[:1] == ["--name"]:
+        if len(arguments) < 2:
+            fail_to_read("--name without a name")
+        global DESIGN
+        DESIGN = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) < 3:
+        fail_to_read("usage: check_reports.py [--name NAME] PENDING STAGE_DIR LOG..")
+    pending, stage_dir, logs = arguments[0], arguments[1], arguments[2:]
     keys = read_pending(pending)
     summary = read_summary(stage_dir + "/summary.txt")
     unconstrained = [pin for pin in read_unconstrained(stage_dir + "/check_setup.rpt") if not BOUNDED_ALONE.search(pin)]
@@ -97,7 +108,9 @@ def main():
         slack = summary[key]
         known = any(row in (DESIGN + ":slack", DESIGN + ":*") or row.startswith("%s:slack:%s" % (DESIGN, kind))
                     for row in keys)
-        check(kind + " slack", slack >= 0 or known, "%.1f ps%s" % (slack, ", listed as pending" if slack < 0 and known else ""))
+        # The summary rounds to 0.1 ps, so -0.0 is a miss of under 0.05 ps, and a miss all the same.
+        missed = math.copysign(1.0, slack) < 0
+        check(kind + " slack", not missed or known, "%.1f ps%s" % (slack, ", listed as pending" if missed and known else ""))
     print("check_reports: %d of %d checks pass" % (sum(results), len(results)))
     return 0 if all(results) else 1
 

@@ -7,7 +7,7 @@ read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
-set_opt_config -keep_sizing_vt 1
+set_opt_config -keep_sizing_vt [expr {"clock_tree" ni $vt_swap_stages}]
 set_wire_rc -clock -layer $clock_estimate_layer
 
 set block [ord::get_db_block]
@@ -325,6 +325,8 @@ source [file join [file dirname [info script]] scan_reorder.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+source [file join [file dirname [info script]] useful_skew.tcl]
+estimate_parasitics -placement
 report_clock_latency -digits 1 > $out_dir/latency_before_repair.rpt
 source [file join [file dirname [info script]] clock_report.tcl]
 write_clock_arrivals $out_dir/clock_arrivals_before_repair.tsv slow
@@ -333,7 +335,7 @@ write_clock_arrivals $out_dir/clock_arrivals_before_repair.tsv slow
 set hold_repair_options {}
 flow_hook hold_repair_options
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 source [file join [file dirname [info script]] ports.tcl]
 buffer_bare_ports $port_buffer_cell

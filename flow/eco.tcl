@@ -8,7 +8,7 @@ read_db $::env(FLOW_STAGE_IN)
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
-set_opt_config -keep_sizing_vt 1
+set_opt_config -keep_sizing_vt [expr {"eco" ni $vt_swap_stages}]
 set rules $platform/rcx_patterns.rules
 
 # Violations on extracted wires, which reach the timer through their SPEF file. The constraints
@@ -24,17 +24,23 @@ with_output_to_variable limits { report_check_types -max_slew -max_capacitance -
 set limit_count [regexp -all -line {VIOLATED} $limits]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d limits broken" $setup_before $hold_before $limit_count]
 
+# SLVT cells that the earlier repairs left with room go back to LVT, where the settings ask for it
+if {$vt_recovery_margin ne ""} {
+    source [file join [file dirname [info script]] vt_recovery.tcl]
+    set setup_before [worst_slack -max]
+}
+
 # Repair of what extraction shows, in place: where the router's own repair is hooked in it takes
 # this step, else the cells change on estimated wires and only the nets they touch are routed again.
 set hold_repair_options {}
 flow_hook hold_repair_options
-if {$setup_before < 0 || $hold_before < $eco_hold_margin || $limit_count} {
+if {$setup_before < $setup_margin || $hold_before < $eco_hold_margin || $limit_count} {
     remove_fillers
     if {![flow_hook eco_repair]} {
         global_route -start_incremental
         estimate_parasitics -global_routing
         repair_design
-        repair_timing -setup
+        repair_timing -setup -setup_margin $setup_margin
         repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
         detailed_placement
         global_route -end_incremental
@@ -59,39 +65,11 @@ if {[buffer_bare_ports $port_buffer_cell]} {
     global_connect
 }
 
-# Router violations left: the nets in them lose their wires and are routed again, with another
-# seed each round.
-proc violating_nets {report} {
-    set names {}
-    if {![file exists $report]} { return {} }
-    set text [open $report]
-    while {[gets $text line] >= 0} {
-        foreach name [regexp -all -inline {net:(\S+)} $line] {
-            if {[string match net:* $name] || $name in {VDD VSS}} continue
-            lappend names $name
-        }
-    }
-    close $text
-    return [lsort -unique $names]
-}
-
-set block [ord::get_db_block]
+# Router violations left: the nets in them are routed again
 set drc_report [file join [file dirname $::env(FLOW_STAGE_IN)] route_drc.rpt]
 if {[file exists $out_dir/route_drc.rpt]} { set drc_report $out_dir/route_drc.rpt }
-for {set round 1} {$round <= 3} {incr round} {
-    set names [violating_nets $drc_report]
-    if {![llength $names]} break
-    puts "eco: round $round, [llength $names] nets in router violations routed again"
-    foreach name $names {
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    global_route -start_incremental
-    global_route -end_incremental
-    detailed_route -output_drc $out_dir/route_drc.rpt -or_seed $round -verbose 1
-    flow_hook after_detailed_route
-    set drc_report $out_dir/route_drc.rpt
-}
+source [file join [file dirname [info script]] reroute.tcl]
+reroute_violations $drc_report $out_dir
 flow_hook after_eco
 
 # The database goes out before extraction, which drops the router's patches.

@@ -8,7 +8,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 # Repairs keep each cell's threshold voltage, so the share of SLVT cells stays where synthesis set it,
 # under the specification's limit.
-set_opt_config -keep_sizing_vt 1
+set_opt_config -keep_sizing_vt [expr {"global_place" ni $vt_swap_stages}]
 
 # Port buffers
 buffer_ports -inputs -outputs

@@ -6,7 +6,7 @@ read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
-set_opt_config -keep_sizing_vt 1
+set_opt_config -keep_sizing_vt [expr {"place" ni $vt_swap_stages}]
 
 # Slew, load and fanout
 estimate_parasitics -placement
@@ -16,7 +16,7 @@ detailed_placement
 
 # Setup repair
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 source [file join [file dirname [info script]] ports.tcl]
 buffer_bare_ports $port_buffer_cell
 detailed_placement

@@ -5,7 +5,7 @@ read_db $::env(FLOW_STAGE_IN)
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
-set_opt_config -keep_sizing_vt 1
+set_opt_config -keep_sizing_vt [expr {"route" ni $vt_swap_stages}]
 set_wire_rc -clock -layer $clock_estimate_layer
 flow_hook before_route
 
@@ -23,7 +23,7 @@ read_sdc $::env(FLOW_SDC)
 set hold_repair_options {}
 flow_hook hold_repair_options
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 source [file join [file dirname [info script]] ports.tcl]
 buffer_bare_ports $port_buffer_cell
@@ -43,6 +43,10 @@ set antenna_count [check_antennas -report_file $out_dir/antenna_global.rpt]
 # Detailed route
 detailed_route -output_drc $out_dir/route_drc.rpt -or_seed 0 -verbose 1
 flow_hook after_detailed_route
+
+# Router violations left: the nets in them are routed again
+source [file join [file dirname [info script]] reroute.tcl]
+reroute_violations $out_dir/route_drc.rpt $out_dir
 
 # Fill: every gap in the rows, taps left as they are
 filler_placement $filler_cells

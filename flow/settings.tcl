@@ -50,6 +50,12 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 # Placement
 set place_density 0.70
 set port_buffer_cell BUFx2_ASAP7_75t_L
+# Stages whose repairs may change a cell's Vt; elsewhere each cell keeps the Vt that synthesis chose
+set vt_swap_stages {}
+# Setup slack that each repair aims for
+set setup_margin 0.0
+# Setup slack that SLVT cells sent back to LVT must keep, or none for no such step
+set vt_recovery_margin {}
 # Flops without a scan twin, asynchronous flops and latches stay out of every repair.
 set dont_use_cells {DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL*}
 
@@ -75,6 +81,10 @@ set pad_delay 22.0
 # Follower and leader clock gates. The candidate bank loads each of its 1,920 bits straight from a
 # register of the candidate unit, so its clock must not arrive after the unit's.
 set clock_followers {u_search.u_bank_gate.u_cell u_search.u_cand.u_clock_gate.u_cell}
+# Useful skew: register groups and the delay that each takes on its clock, and the setup slack
+# that the paths they launch keep beyond it
+set useful_skew_groups {}
+set useful_skew_room 40.0
 
 # Hold repair
 # Slack that the repairs of the clock tree, route and ECO stages keep beyond the 8 ps of hold

@@ -1,5 +1,9 @@
 # Technology, cells, RAMs and settings for every stage
 source [file join [file dirname [info script]] settings.tcl]
+# A speed grade's own settings come last and override the release's
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+    source $::env(FLOW_GRADE_SETTINGS)
+}
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef

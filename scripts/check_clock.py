@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Hold a clock tree's arrivals to the specification's insertion, skew and port-register limits.
 
-Usage: check_clock.py CLOCK_ARRIVALS.tsv
+Usage: check_clock.py CLOCK_ARRIVALS.tsv [PERIOD_PS]
 Exit 0 when every limit is met, 1 when one is missed, 2 when the table can't be read.
 """
 import sys
@@ -10,7 +10,7 @@ CLOCK = "clk"
 PERIOD_PS = 673.4
 INSERTION_MAX_PS = 380.0
 SKEW_MAX_PS = 60.0
-PORT_OFFSET_MAX_PS = 0.05 * PERIOD_PS
+PORT_OFFSET_SHARE = 0.05
 
 
 def fail_to_read(message):
@@ -39,8 +39,10 @@ def read_arrivals(path):
 
 
 def main():
-    if len(sys.argv) != 2:
-        fail_to_read("usage: check_clock.py CLOCK_ARRIVALS.tsv")
+    if len(sys.argv) not in (2, 3):
+        fail_to_read("usage: check_clock.py CLOCK_ARRIVALS.tsv [PERIOD_PS]")
+    period = float(sys.argv[2]) if len(sys.argv) == 3 else PERIOD_PS
+    port_offset_max = PORT_OFFSET_SHARE * period
     rows = read_arrivals(sys.argv[1])
     registers = [r for r in rows if r[0] == CLOCK and r[2] == "register"]
     macros = [r for r in rows if r[0] == CLOCK and r[2] == "macro"]
@@ -62,9 +64,9 @@ def main():
     check("insertion", insertion <= INSERTION_MAX_PS, "%.1f ps, at most %.0f" % (insertion, INSERTION_MAX_PS))
     check("skew", skew <= SKEW_MAX_PS, "%.1f ps (%.1f to %.1f), at most %.0f" % (skew, min(arrivals), max(arrivals), SKEW_MAX_PS))
     offsets = sorted(((r[4] - mean, r[1]) for r in ports), key=lambda item: -abs(item[0]))
-    outside = [item for item in offsets if abs(item[0]) > PORT_OFFSET_MAX_PS]
+    outside = [item for item in offsets if abs(item[0]) > port_offset_max]
     check("port register offsets", not outside, "%d of %d within %.1f ps of the mean, worst %+.1f ps at %s"
-          % (len(ports) - len(outside), len(ports), PORT_OFFSET_MAX_PS, offsets[0][0], offsets[0][1]))
+          % (len(ports) - len(outside), len(ports), port_offset_max, offsets[0][0], offsets[0][1]))
     for offset, pin in outside[:10]:
         print("     %+.1f ps  %s" % (offset, pin))
     if macros:

@@ -388,7 +388,12 @@ def main():
     parser.add_argument("--view", action="append", default=[])
     parser.add_argument("--libs", action="append", default=[])
     parser.add_argument("--mode", choices=sorted(MODES), default="func")
+    parser.add_argument("--clk-period", help="functional clk period in ps, where a speed grade differs")
     args = parser.parse_args()
+    if args.clk_period:
+        if args.mode != "func":
+            cannot_run("--clk-period applies to the functional mode only")
+        MODES["func"]["clk_period"] = "%.1f" % float(args.clk_period)
     views = dict(item.split("=", 1) for item in args.view)
     libs = {corner: value.split() for corner, value in (item.split("=", 1) for item in args.libs)}
     if not views:
