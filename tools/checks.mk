@@ -161,7 +161,7 @@ VIEW_FILES = $(foreach view,$(VIEW_LIBS) $(VIEW_SHIFT_LIBS),$(lastword $(subst =
 # Functional views, then the shift views with the scan ports
 check-views: $(VIEW_FILES)
 	@status=0; python3 scripts/check_views.py --design $(VIEWS_DESIGN) --spef $(VIEWS_SPEF) --out $(CHECKS)/views \
-	    $(addprefix --view ,$(VIEW_LIBS)) $(VIEW_CORNER_LIBS) || status=1; \
+	    --clk-period $(CLK_PERIOD_PS) $(addprefix --view ,$(VIEW_LIBS)) $(VIEW_CORNER_LIBS) || status=1; \
 	python3 scripts/check_views.py --design $(VIEWS_DESIGN) --spef $(VIEWS_SPEF) --out $(CHECKS)/views_shift --mode shift \
 	    $(addprefix --view ,$(VIEW_SHIFT_LIBS)) $(VIEW_CORNER_LIBS) || status=1; exit $$status
 
@@ -174,7 +174,7 @@ check-views-bad: $(VIEW_FILES)
 	rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
 	python3 tests/cases/view_skew_arc.py $(VIEW_SS) pix_tvalid $(VIEWS_BAD)/tce_ss.lib
 	@python3 scripts/check_views.py --design $(VIEWS_DESIGN) --spef $(VIEWS_SPEF) --out $(VIEWS_BAD) \
-	    --view ss=$(VIEWS_BAD)/tce_ss.lib $(VIEW_CORNER_LIBS) > $(VIEWS_BAD)/check.log; status=$$?; cat $(VIEWS_BAD)/check.log; \
+	    --clk-period $(CLK_PERIOD_PS) --view ss=$(VIEWS_BAD)/tce_ss.lib $(VIEW_CORNER_LIBS) > $(VIEWS_BAD)/check.log; status=$$?; cat $(VIEWS_BAD)/check.log; \
 	if [ $$status -eq 1 ] && grep -q '^FAIL pix_tvalid setup against clk' $(VIEWS_BAD)/ss/failures.txt \
 	    && grep -q '^FAIL apb_pclk states no' $(VIEWS_BAD)/ss/failures.txt; \
 	then echo "check-views-bad: the skewed arc and the missing latency fail, as they must"; \
