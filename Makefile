@@ -3,6 +3,8 @@
 
 BUILD ?= build/flow
 THREADS ?= 8
+# Core clock period of the functional mode, in ps; a speed grade sets its own
+CLK_PERIOD_PS ?= 673.4
 DESIGN_JSON ?= design.json
 RTL_FILES ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 SDC_FUNC ?= constraints/tce_func.sdc
@@ -24,6 +26,11 @@ export FLOW_LIBERTY_SLOW := $(LIBERTY)
 export FLOW_LIBERTY_TYPICAL := $(call liberty_at,TT)
 export FLOW_LIBERTY_FAST := $(call liberty_at,FF)
 
+# Settings of every layout stage; a speed grade adds its own, which come last
+FLOW_GRADE_SETTINGS ?=
+export FLOW_GRADE_SETTINGS
+FLOW_CONFIG = flow/setup.tcl flow/settings.tcl $(FLOW_GRADE_SETTINGS)
+
 include tools/tools.mk
 include tools/checks.mk
 include eco/frame_stats/frame_stats.mk
@@ -32,6 +39,7 @@ include eco/stall/stall.mk
 include eco/stall/masks.mk
 include eco/stall/bench_bad.mk
 include eco/stall/mutants.mk
+include grade/fast/fast.mk
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
@@ -82,7 +90,7 @@ $(BUILD)/synth_units/cells_by_module.txt: $(BUILD)/synth/inputs.sum
 # Floorplan: outline, macros, pins and taps
 floorplan: $(BUILD)/floorplan/floorplan.odb
 
-$(BUILD)/floorplan/inputs.sum: $(BUILD)/synth/tce.v flow/floorplan.tcl flow/setup.tcl flow/settings.tcl FORCE
+$(BUILD)/floorplan/inputs.sum: $(BUILD)/synth/tce.v flow/floorplan.tcl $(FLOW_CONFIG) FORCE
 	$(stamp)
 
 $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sum
@@ -91,7 +99,7 @@ $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sum
 # Power grid
 pdn: $(BUILD)/pdn/pdn.odb
 
-$(BUILD)/pdn/inputs.sum: $(BUILD)/floorplan/floorplan.odb flow/pdn.tcl flow/setup.tcl flow/settings.tcl FORCE
+$(BUILD)/pdn/inputs.sum: $(BUILD)/floorplan/floorplan.odb flow/pdn.tcl $(FLOW_CONFIG) FORCE
 	$(stamp)
 
 $(BUILD)/pdn/pdn.odb: $(BUILD)/pdn/inputs.sum
@@ -100,7 +108,7 @@ $(BUILD)/pdn/pdn.odb: $(BUILD)/pdn/inputs.sum
 # Scan flops in place of plain ones
 scan: $(BUILD)/scan/scan.odb
 
-$(BUILD)/scan/inputs.sum: $(BUILD)/pdn/pdn.odb flow/scan_swap.tcl flow/setup.tcl flow/settings.tcl $(SDC_ALL) FORCE
+$(BUILD)/scan/inputs.sum: $(BUILD)/pdn/pdn.odb flow/scan_swap.tcl $(FLOW_CONFIG) $(SDC_ALL) FORCE
 	$(stamp)
 
 $(BUILD)/scan/scan.odb: $(BUILD)/scan/inputs.sum
@@ -109,7 +117,7 @@ $(BUILD)/scan/scan.odb: $(BUILD)/scan/inputs.sum
 # Global placement
 global-place: $(BUILD)/global_place/global_place.odb
 
-$(BUILD)/global_place/inputs.sum: $(BUILD)/scan/scan.odb flow/global_place.tcl flow/setup.tcl flow/settings.tcl $(SDC_ALL) FORCE
+$(BUILD)/global_place/inputs.sum: $(BUILD)/scan/scan.odb flow/global_place.tcl $(FLOW_CONFIG) $(SDC_ALL) FORCE
 	$(stamp)
 
 $(BUILD)/global_place/global_place.odb: $(BUILD)/global_place/inputs.sum
@@ -118,7 +126,7 @@ $(BUILD)/global_place/global_place.odb: $(BUILD)/global_place/inputs.sum
 # Scan chains, stitched by location
 stitch: $(BUILD)/stitch/stitch.odb
 
-$(BUILD)/stitch/inputs.sum: $(BUILD)/global_place/global_place.odb flow/scan_stitch.tcl flow/setup.tcl flow/settings.tcl FORCE
+$(BUILD)/stitch/inputs.sum: $(BUILD)/global_place/global_place.odb flow/scan_stitch.tcl $(FLOW_CONFIG) FORCE
 	$(stamp)
 
 $(BUILD)/stitch/stitch.odb: $(BUILD)/stitch/inputs.sum
@@ -127,7 +135,7 @@ $(BUILD)/stitch/stitch.odb: $(BUILD)/stitch/inputs.sum
 # Detailed placement with timing repair
 place: $(BUILD)/place/placed.def
 
-$(BUILD)/place/inputs.sum: $(BUILD)/stitch/stitch.odb flow/place.tcl flow/setup.tcl flow/settings.tcl $(SDC_ALL) $(wildcard tools/hooks/*.tcl) flow/ports.tcl FORCE
+$(BUILD)/place/inputs.sum: $(BUILD)/stitch/stitch.odb flow/place.tcl $(FLOW_CONFIG) $(SDC_ALL) $(wildcard tools/hooks/*.tcl) flow/ports.tcl FORCE
 	$(stamp)
 
 $(BUILD)/place/placed.def: $(BUILD)/place/inputs.sum
@@ -137,7 +145,7 @@ $(BUILD)/place/placed.def: $(BUILD)/place/inputs.sum
 # Clock tree and timing repair at SS and FF
 clock-tree: $(BUILD)/clock_tree/clock_tree.odb
 
-$(BUILD)/clock_tree/inputs.sum: $(BUILD)/place/placed.def flow/clock_tree.tcl flow/scan_reorder.tcl flow/clock_report.tcl flow/setup.tcl flow/settings.tcl $(SDC_ALL) $(wildcard tools/hooks/*.tcl) flow/ports.tcl FORCE
+$(BUILD)/clock_tree/inputs.sum: $(BUILD)/place/placed.def flow/clock_tree.tcl flow/scan_reorder.tcl flow/clock_report.tcl $(FLOW_CONFIG) $(SDC_ALL) $(wildcard tools/hooks/*.tcl) flow/ports.tcl FORCE
 	$(stamp)
 
 $(BUILD)/clock_tree/clock_tree.odb: $(BUILD)/clock_tree/inputs.sum
@@ -147,7 +155,7 @@ $(BUILD)/clock_tree/clock_tree.odb: $(BUILD)/clock_tree/inputs.sum
 # Routing, antennas and fill
 route: $(BUILD)/route/routed.def
 
-$(BUILD)/route/inputs.sum: $(BUILD)/clock_tree/clock_tree.odb flow/route.tcl flow/route_report.tcl flow/setup.tcl flow/settings.tcl $(SDC_ALL) $(wildcard tools/hooks/*.tcl) flow/ports.tcl FORCE
+$(BUILD)/route/inputs.sum: $(BUILD)/clock_tree/clock_tree.odb flow/route.tcl flow/route_report.tcl $(FLOW_CONFIG) $(SDC_ALL) $(wildcard tools/hooks/*.tcl) flow/ports.tcl flow/reroute.tcl FORCE
 	$(stamp)
 
 $(BUILD)/route/routed.def: $(BUILD)/route/inputs.sum
@@ -159,7 +167,7 @@ $(BUILD)/route/routed.def: $(BUILD)/route/inputs.sum
 eco: $(BUILD)/eco/final.def
 
 ifeq ($(RELEASE_BUILD)$(SPARES_START)$(STALL_START),)
-$(BUILD)/eco/inputs.sum: $(BUILD)/route/routed.def flow/eco.tcl flow/route_report.tcl flow/setup.tcl flow/settings.tcl $(SDC_ALL) $(wildcard tools/hooks/*.tcl) flow/ports.tcl FORCE
+$(BUILD)/eco/inputs.sum: $(BUILD)/route/routed.def flow/eco.tcl flow/route_report.tcl $(FLOW_CONFIG) $(SDC_ALL) $(wildcard tools/hooks/*.tcl) flow/ports.tcl flow/reroute.tcl flow/vt_recovery.tcl FORCE
 	$(stamp)
 
 $(BUILD)/eco/final.def: $(BUILD)/eco/inputs.sum
@@ -249,7 +257,7 @@ $(VIEWS)/tce_shift_%.sdc: $(VIEWS)/tce.v $(VIEWS)/tce.spef $(VIEWS)/tce_shift_%.
 # The hand-off SDC in a fresh timer session with the views alone: kit cells, netlist and SPEF.
 # Each port's slack must equal the one under the flow's own constraints.
 .PHONY: check-handoff-sdc check-handoff-sdc-bad check-lef check-lef-bad
-HANDOFF_CLOCKS_func := --clock clk=673.4 --clock apb_pclk=5000.0
+HANDOFF_CLOCKS_func = --clock clk=$(CLK_PERIOD_PS) --clock apb_pclk=5000.0
 HANDOFF_CLOCKS_shift := --clock clk=5000.0 --clock apb_pclk=5000.0
 
 # $(1) SDC, $(2) mode, $(3) corner, $(4) output folder
@@ -295,11 +303,12 @@ worst-paths: $(VIEWS)/tce_func_ss.sdc
 
 # Bad input: the same file with the clock 20 ps shorter, which the worst paths cannot meet.
 WORST_BAD := $(CHECKS)/worst_paths_bad
+WORST_BAD_PERIOD_PS = $(shell python3 -c 'print("%.1f" % ($(CLK_PERIOD_PS) - 20))')
 
 worst-paths-bad: $(VIEWS)/tce_func_ss.sdc
 	rm -rf $(WORST_BAD) && mkdir -p $(WORST_BAD)
-	sed 's/^create_clock -name clk -period 673.4000 /create_clock -name clk -period 653.4000 /' $< > $(WORST_BAD)/short_clock.sdc
-	grep -q 'period 653.4000' $(WORST_BAD)/short_clock.sdc
+	sed 's/^create_clock -name clk -period $(CLK_PERIOD_PS)000 /create_clock -name clk -period $(WORST_BAD_PERIOD_PS)000 /' $< > $(WORST_BAD)/short_clock.sdc
+	grep -q 'period $(WORST_BAD_PERIOD_PS)000' $(WORST_BAD)/short_clock.sdc
 	@$(WORST_PATHS_RUN) --sdc $(WORST_BAD)/short_clock.sdc --out $(WORST_BAD) > $(WORST_BAD)/check.log; status=$$?; \
 	cat $(WORST_BAD)/check.log; \
 	if [ $$status -eq 1 ] && grep -q '^worst_paths: FAIL' $(WORST_BAD)/check.log; \
@@ -370,7 +379,7 @@ CLOCK_ARRIVALS ?= $(BUILD)/clock_tree/clock_arrivals.tsv
 $(BUILD)/clock_tree/clock_arrivals.tsv: $(BUILD)/clock_tree/clock_tree.odb ;
 
 check-clock: $(CLOCK_ARRIVALS)
-	python3 scripts/check_clock.py $<
+	python3 scripts/check_clock.py $< $(CLK_PERIOD_PS)
 
 # A tree that misses every limit, which the check must fail
 check-clock-bad:
@@ -380,7 +389,7 @@ check-clock-bad:
 
 # The routed flow's reports against the pending list: constraints, macros, supplies, routes, slack
 check-reports: $(BUILD)/eco/final.def
-	python3 flow/check_reports.py signoff/pending $(BUILD)/eco $(wildcard $(BUILD)/*/log.txt)
+	python3 flow/check_reports.py --name $(SIGNOFF_NAME) signoff/pending $(BUILD)/eco $(wildcard $(BUILD)/*/log.txt)
 
 # Reports with negative slack, router violations, an unrouted net, an unconstrained endpoint and a
 # constraint that matches nothing, none of them pending, which the check must fail
@@ -447,12 +456,27 @@ equiv-routed: $(BUILD)/equiv_routed/pass
 early: $(BUILD)/place/placed.def
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $< --out $(BUILD)/signoff_early
 
-# Continuous integration: the bench, and the flow at full size through routing with its checks
-ci: ci-flow
+# Continuous integration: release 1.0's flow and the speed grade's, each at full size through
+# routing with its checks, side by side with CI_THREADS threads each, and beside them the bench of
+# every configuration. The patched copies come first, since more than one of the three reads them.
+CI_THREADS ?= 6
+.PHONY: ci-release ci-grade ci-bench
+ci:
+	$(MAKE) $(FRAME_STATS)/design.json $(STALL)/design.json $(FAST)/design.json
+	$(MAKE) -j 3 --output-sync=recurse ci-release ci-grade ci-bench
+
+ci-release:
+	$(MAKE) -j 1 ci-flow THREADS=$(CI_THREADS)
+
+ci-grade:
+	$(MAKE) -j 1 ci-fast THREADS=$(CI_THREADS)
+
+ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 	signoff run signoff/tce_frame_stats.toml --only lock,design,bench,coverage,mutants --out $(FRAME_STATS)/signoff_bench
 	signoff run signoff/tce_spares.toml --only lock,design,bench,coverage,mutants --out $(SPARES)/signoff_bench
 	signoff run signoff/tce_stall.toml --only lock,design,bench,coverage,mutants --out $(STALL)/signoff_bench
+	signoff run signoff/tce_fast.toml --only lock,design,bench,coverage,mutants --out $(FAST)/signoff_bench
 
 # The hand-off SDC is loaded in the functional mode at SS and FF and in the shift mode at SS.
 ci-flow: eco check-reports check-reports-bad equiv-routed early check-floorplan check-floorplan-bad \
@@ -471,6 +495,7 @@ model-check:
 # The release build's sign-off is followed by the frame statistics ECO's, the spare cells' and the stall flag's, each
 # of which makes its own build.
 SIGNOFF_CONFIG ?= signoff/tce.toml
+SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
 SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 OWN_CHECKS ?= check-floorplan check-clock check-reset check-reset-final check-scan check-views check-targets \
