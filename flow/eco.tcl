@@ -72,6 +72,14 @@ source [file join [file dirname [info script]] reroute.tcl]
 reroute_violations $drc_report $out_dir
 flow_hook after_eco
 
+# Spare room goes back to fill
+source [file join [file dirname [info script]] spare_room.tcl]
+if {[release_spare_room]} {
+    filler_placement $filler_cells
+    global_connect
+    check_placement -verbose
+}
+
 # The database goes out before extraction, which drops the router's patches.
 write_db $out_dir/final.odb
 write_def $out_dir/final.def

@@ -118,6 +118,10 @@ foreach channel [concat $history_channels $queue_channels] {
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Spare room
+source [file join [file dirname [info script]] spare_room.tcl]
+reserve_spare_room [concat $history_channels $queue_channels]
+
 # Pins
 # West and east pins of the same field and bit share a track, counted from the south edge, so that
 # abutted instances line up. The history band sits at the top of the west band, below the banks.

@@ -19,6 +19,9 @@ set queue_x {82.0 172.0}
 set history_channel_min 6.0
 set queue_channel_min 7.0
 set mouth_depth 6.0
+# Rows kept free across every RAM channel up to the end of the ECO, for spare cells: the depth of
+# their centre below the core's north edge and their count, or none
+set spare_room {}
 set tap_distance 25.0
 
 # Pins
