@@ -2,10 +2,12 @@
 """Spare cell plan of release 1.2 on release 1.1's final layout.
 
 Usage: plan.py --def FINAL.def --lef CELLS.lef ... --registers registers.tsv --plan plan.tcl --report plan.txt --listing planned.tsv
+               [--area-budget UM2]
 Exit 0 with a complete plan, 1 when the plan breaks one of its own rules, 2 when it can't run.
 """
 import argparse
 import bisect
+import os
 import re
 import sys
 
@@ -360,7 +362,16 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--listing", required=True)
     parser.add_argument("--avoid", help="spots where routing found a spare's pins shut in: name, master, x, y")
+    # The stage's make file calls the planner with a fixed command line, so a build with a budget
+    # sets it in the environment instead.
+    parser.add_argument("--area-budget", default=os.environ.get("SPARES_AREA_BUDGET"),
+                        help="area the spares may take in um2; SLVT clusters go, fewest registers first, until they fit")
     args = parser.parse_args()
+    if args.area_budget is not None:
+        try:
+            args.area_budget = float(args.area_budget)
+        except ValueError:
+            cannot_run("area budget '%s' is not a number of um2" % args.area_budget)
     try:
         masters, vias = read_lefs(args.lef)
         units, rows, components = read_def(args.def_path)
@@ -505,8 +516,26 @@ def main():
             continue
         unit = max(counts, key=counts.get)
         if not settle(core_x0 + (key[0] + 0.5) * SLVT_STEP, core_y0 + (key[1] + 0.5) * SLVT_STEP, "slvt",
-                      {"unit": SLVT_UNITS[unit]}):
+                      {"unit": SLVT_UNITS[unit], "registers": counts[unit]}):
             slvt_skipped.append("%.1f %.1f" % (core_x0 + (key[0] + 0.5) * SLVT_STEP, core_y0 + (key[1] + 0.5) * SLVT_STEP))
+
+    # Area budget. Full and channel clusters stay, since the reach rule needs them, and SLVT clusters
+    # go, fewest registers first. The kept ones stay where the whole plan put them.
+    mix_area = {kind: sum(masters[master][0] * masters[master][1] * count for _, master, count in MIXES[kind])
+                for kind in MIXES}
+    dropped = []
+    if args.area_budget is not None:
+        planned_area = sum(mix_area[cluster["kind"]] for cluster in clusters)
+        for cluster in sorted((c for c in clusters if c["kind"] == "slvt"), key=lambda c: (c["registers"], c["name"])):
+            if planned_area <= args.area_budget:
+                break
+            dropped.append(cluster["name"])
+            planned_area -= mix_area["slvt"]
+        if planned_area > args.area_budget:
+            problems.append("spare area %.1f um2 over the budget of %.1f um2 with every SLVT cluster dropped" % (
+                planned_area, args.area_budget))
+        clusters = [cluster for cluster in clusters if cluster["name"] not in dropped]
+        cells = [cell for cell in cells if cell["cluster"] not in dropped]
 
     # Cells again, away from the avoided spots, each cluster at its planned point
     if avoided_spots:
@@ -627,6 +656,13 @@ def main():
         MOVE_LIMIT, len(slvt_skipped), ", ".join(slvt_skipped) or "none"))
     for unit in SLVT_UNITS.values():
         report.append("SLVT clusters over the %s %d" % (unit, sum(1 for c in by_kind["slvt"] if c.get("unit") == unit)))
+    if args.area_budget is not None:
+        areas = {kind: mix_area[kind] * len(by_kind[kind]) for kind in MIXES}
+        report.append("area budget %.1f um2, spare area %.1f um2 (full %.1f, channel %.1f, slvt %.1f)" % (
+            args.area_budget, sum(areas.values()), areas["full"], areas["channel"], areas["slvt"]))
+        report.append("SLVT clusters dropped for the budget %d of %d, kept ones with %s or more registers of their unit" % (
+            len(dropped), len(dropped) + len(by_kind["slvt"]),
+            min([c["registers"] for c in by_kind["slvt"]] or ["-"])))
     functions = {}
     for cell in cells:
         key = (cell["function"], cell["master"])
