@@ -90,7 +90,7 @@ $(BUILD)/synth_units/cells_by_module.txt: $(BUILD)/synth/inputs.sum
 # Floorplan: outline, macros, pins and taps
 floorplan: $(BUILD)/floorplan/floorplan.odb
 
-$(BUILD)/floorplan/inputs.sum: $(BUILD)/synth/tce.v flow/floorplan.tcl $(FLOW_CONFIG) FORCE
+$(BUILD)/floorplan/inputs.sum: $(BUILD)/synth/tce.v flow/floorplan.tcl flow/spare_room.tcl $(FLOW_CONFIG) FORCE
 	$(stamp)
 
 $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sum
@@ -167,7 +167,7 @@ $(BUILD)/route/routed.def: $(BUILD)/route/inputs.sum
 eco: $(BUILD)/eco/final.def
 
 ifeq ($(RELEASE_BUILD)$(SPARES_START)$(STALL_START),)
-$(BUILD)/eco/inputs.sum: $(BUILD)/route/routed.def flow/eco.tcl flow/route_report.tcl $(FLOW_CONFIG) $(SDC_ALL) $(wildcard tools/hooks/*.tcl) flow/ports.tcl flow/reroute.tcl flow/vt_recovery.tcl FORCE
+$(BUILD)/eco/inputs.sum: $(BUILD)/route/routed.def flow/eco.tcl flow/route_report.tcl $(FLOW_CONFIG) $(SDC_ALL) $(wildcard tools/hooks/*.tcl) flow/ports.tcl flow/reroute.tcl flow/vt_recovery.tcl flow/spare_room.tcl FORCE
 	$(stamp)
 
 $(BUILD)/eco/final.def: $(BUILD)/eco/inputs.sum
@@ -457,26 +457,26 @@ early: $(BUILD)/place/placed.def
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $< --out $(BUILD)/signoff_early
 
 # Continuous integration: release 1.0's flow and the speed grade's, each at full size through
-# routing with its checks, side by side with CI_THREADS threads each, and beside them the bench of
-# every configuration. The patched copies come first, since more than one of the three reads them.
-CI_THREADS ?= 6
+# routing with its checks, side by side with their pinned thread counts (8 and 6), and beside them
+# the bench of every configuration. The patched copies come first, since more than one of the three
+# reads them.
 .PHONY: ci-release ci-grade ci-bench
 ci:
 	$(MAKE) $(FRAME_STATS)/design.json $(STALL)/design.json $(FAST)/design.json
 	$(MAKE) -j 3 --output-sync=recurse ci-release ci-grade ci-bench
 
 ci-release:
-	$(MAKE) -j 1 ci-flow THREADS=$(CI_THREADS)
+	$(MAKE) -j 1 ci-flow
 
 ci-grade:
-	$(MAKE) -j 1 ci-fast THREADS=$(CI_THREADS)
+	$(MAKE) -j 1 ci-fast
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 	signoff run signoff/tce_frame_stats.toml --only lock,design,bench,coverage,mutants --out $(FRAME_STATS)/signoff_bench
 	signoff run signoff/tce_spares.toml --only lock,design,bench,coverage,mutants --out $(SPARES)/signoff_bench
 	signoff run signoff/tce_stall.toml --only lock,design,bench,coverage,mutants --out $(STALL)/signoff_bench
-	signoff run signoff/tce_fast.toml --only lock,design,bench,coverage,mutants --out $(FAST)/signoff_bench
+	signoff run signoff/tce_fast.toml -D build=$(FAST) --only lock,design,bench,coverage,mutants --out $(FAST)/signoff_bench
 
 # The hand-off SDC is loaded in the functional mode at SS and FF and in the shift mode at SS.
 ci-flow: eco check-reports check-reports-bad equiv-routed early check-floorplan check-floorplan-bad \
@@ -506,7 +506,7 @@ OWN_CHECK_JOBS ?= 3
 signoff: flow views $(SIGNOFF_NEXT_INPUTS)
 	status=0; signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k -j $(OWN_CHECK_JOBS) $(OWN_CHECKS) || status=1; $(SIGNOFF_NEXT) || status=1; \
-	$(SIGNOFF_LAST) || status=1; $(SIGNOFF_STALL) || status=1; exit $$status
+	$(SIGNOFF_LAST) || status=1; $(SIGNOFF_STALL) || status=1; $(SIGNOFF_FAST) || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)

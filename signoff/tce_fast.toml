@@ -3,9 +3,10 @@
 include = ["signoff/tce_fast.limits.toml", "signoff/tce_fast.common.toml"]
 design = "$build/design.json"
 
-# Build products of the grade, and release 1.3's final layout, which the grade must replace pin for pin
+# Build products of the grade's spare stage, which starts from the grade's flow in build/fast, and
+# release 1.3's final layout, which the grade must replace pin for pin
 [vars]
-build = "build/fast"
+build = "build/fast/spares"
 start = "build/stall"
 
 # files.synth is the patched RTL synthesized at the grade's period, against which equiv proves the

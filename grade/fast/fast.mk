@@ -6,11 +6,14 @@
 FAST ?= $(dir $(BUILD))fast
 FAST_SRC := $(FAST)/src
 FAST_PERIOD_NS := 0.6122
+# The grade's layout is built with six threads wherever it is built, so that CI, sign-off and
+# development give the same database, and CI can route it beside release 1.0's at eight.
+FAST_THREADS := 6
 FAST_PATCHES := $(STALL_PATCHES) $(sort $(wildcard grade/fast/*.patch))
 FAST_SDC := grade/fast/tce_fast_func.sdc grade/fast/tce_fast_shift.sdc grade/fast/tce_fast_crossings.sdc \
 	constraints/tce_interface.sdc constraints/tce_scan.sdc
 
-FAST_MAKE = $(MAKE) BUILD=$(FAST) GRADE=fast CLK_PERIOD_PS=612.2 RELEASE_BUILD= SPARES_START= STALL_START= DESIGN_JSON=$(FAST)/design.json \
+FAST_MAKE = $(MAKE) BUILD=$(FAST) GRADE=fast THREADS=$(FAST_THREADS) STALL=$(STALL) CLK_PERIOD_PS=612.2 RELEASE_BUILD= SPARES_START= STALL_START= DESIGN_JSON=$(FAST)/design.json \
 	SDC_FUNC=grade/fast/tce_fast_func.sdc SDC_SHIFT=grade/fast/tce_fast_shift.sdc SYNTH_SDC=grade/fast/tce_fast_func.sdc \
 	SDC_ALL="$(FAST_SDC)" FLOW_GRADE_SETTINGS=grade/fast/settings.tcl
 FAST_TARGETS ?= eco
@@ -39,11 +42,22 @@ $(FAST)/design.json: $(FAST_SRC)/inputs.sum
 include grade/fast/survey.mk
 
 ifdef GRADE
-# The release flow's targets, on the grade's own layout
+# The release flow's targets, on the grade's own layout, whose abstract must match release 1.3's
 SIGNOFF_CONFIG := signoff/tce_fast.toml
 SIGNOFF_NEXT := true
 SIGNOFF_LAST := true
 SIGNOFF_STALL := true
+SIGNOFF_FAST := true
+OWN_CHECKS += check-abstract-drop-in check-abstract-drop-in-bad
+# The rows kept for the spare clusters are hard blockages in the RAM channels until the ECO's end,
+# so the floorplan check reads the final layout, where fill has taken them.
+FLOORPLAN_DEF := $(BUILD)/eco/final.def
+else ifeq ($(RELEASE_BUILD)$(SPARES_START)$(STALL_START),)
+# The release build's sign-off ends with the grade's: its flow, its spare stage, and in the spare
+# build the sign-off command and the project's checks
+SIGNOFF_FAST ?= $(MAKE) fast-signoff
+else
+SIGNOFF_FAST := true
 endif
 
 # In CI: the grade's flow through detailed routing with its reports against the pending list, its
@@ -58,3 +72,38 @@ ci-fast: $(FAST)/design.json
 .PHONY: fast-bench-release-period
 fast-bench-release-period: $(FAST)/design.json
 	$(MAKE) -C $(FAST_SRC)/tb run PERIOD_NS=0.6734 BUILD=$(abspath $(FAST))/bench_0p6734
+include grade/fast/spares.mk
+
+# The grade's abstract against release 1.3's: size, every signal pin's and supply pin's shapes, so
+# that the grade drops into the SoC row in its place. Its bad input moves one pin.
+.PHONY: check-abstract-drop-in check-abstract-drop-in-bad
+ABSTRACT_AGAINST ?= $(STALL)/views/tce.lef
+DROP_IN_BAD := $(CHECKS)/abstract_drop_in_bad
+
+check-abstract-drop-in: $(VIEWS)/tce.lef
+	python3 scripts/compare_abstract.py $< $(ABSTRACT_AGAINST)
+
+check-abstract-drop-in-bad: $(VIEWS)/tce.lef
+	rm -rf $(DROP_IN_BAD) && mkdir -p $(DROP_IN_BAD)
+	python3 tests/cases/abstract_moved_pin.py $< $(DROP_IN_BAD)/tce.lef
+	@python3 scripts/compare_abstract.py $(DROP_IN_BAD)/tce.lef $(ABSTRACT_AGAINST) > $(DROP_IN_BAD)/check.log; \
+	status=$$?; cat $(DROP_IN_BAD)/check.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL signal pins .*differ: pix_tvalid$$' $(DROP_IN_BAD)/check.log; \
+	then echo "check-abstract-drop-in-bad: the moved pin fails, as it must"; \
+	else echo "check-abstract-drop-in-bad: the check ended with $$status on a moved pin"; exit 1; fi
+
+# The grade's final layout under release 1.3's constraints (clk at 673.4 ps), as a figure
+.PHONY: fast-slack-release-period
+fast-slack-release-period: $(FAST_SPARES)/eco/final.def
+	mkdir -p $(FAST)/slack_673
+	FLOW_STAGE_IN=$(FAST_SPARES)/eco/final.odb FLOW_SDC=constraints/tce_func.sdc $(LAYOUT) grade/fast/slack_at.tcl \
+	    > $(FAST)/slack_673/log.txt 2>&1 || { tail -20 $(FAST)/slack_673/log.txt; exit 1; }
+	grep '^slack_at:' $(FAST)/slack_673/log.txt
+FAST_SPARES_MAKE += THREADS=$(FAST_THREADS) STALL=$(STALL)
+
+# The grade's sign-off on its own: the flow, the spare stage, and in the spare build the views, the
+# sign-off command and the project's checks
+.PHONY: fast-signoff
+fast-signoff:
+	$(MAKE) fast-spares
+	$(FAST_SPARES_MAKE) signoff SIGNOFF_OUT=$(FAST_SPARES)/signoff

@@ -561,7 +561,8 @@ def main():
     out.append("Plan over every failing endpoint")
     head = ["after", "ends failing", "worst", "mean gain", "largest gain"]
     body = [["survey", len(paths), ps(-margin), "-", "-"]]
-    for index, step in enumerate(steps):
+    # A layout that meets timing has no failing endpoint, and so no step to plan.
+    for index, step in enumerate(steps if paths else []):
         remaining = [-f["slack"] - sum(f["taken"][s] for s in steps[:index + 1]) for f in paths]
         taken = [f["taken"][step] for f in paths]
         body.append([step, sum(1 for value in remaining if value > 0.05), ps(-max(remaining)),

@@ -13,7 +13,12 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # Port drive, load, budgets and variation: the release's, in the same absolute figures
-set release_constraints [file join [file dirname [info script]] .. .. constraints]
+# The views' copies of the constraints lie in one folder, so the release's files are looked for
+# beside this one first.
+set release_constraints [file dirname [info script]]
+if {![file exists [file join $release_constraints tce_interface.sdc]]} {
+    set release_constraints [file join $release_constraints .. .. constraints]
+}
 source [file join $release_constraints tce_interface.sdc]
 
 # Scan ports outside test

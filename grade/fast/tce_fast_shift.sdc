@@ -12,7 +12,12 @@ set_case_analysis 1 [get_ports scan_mode]
 # Shift: the tester holds scan_en high, so every scan flop loads SI and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
 
-set release_constraints [file join [file dirname [info script]] .. .. constraints]
+# The views' copies of the constraints lie in one folder, so the release's files are looked for
+# beside this one first.
+set release_constraints [file dirname [info script]]
+if {![file exists [file join $release_constraints tce_interface.sdc]]} {
+    set release_constraints [file join $release_constraints .. .. constraints]
+}
 source [file join $release_constraints tce_interface.sdc]
 
 # Scan ports
