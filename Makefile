@@ -145,7 +145,7 @@ $(BUILD)/place/placed.def: $(BUILD)/place/inputs.sum
 # Clock tree and timing repair at SS and FF
 clock-tree: $(BUILD)/clock_tree/clock_tree.odb
 
-$(BUILD)/clock_tree/inputs.sum: $(BUILD)/place/placed.def flow/clock_tree.tcl flow/scan_reorder.tcl flow/clock_report.tcl $(FLOW_CONFIG) $(SDC_ALL) $(wildcard tools/hooks/*.tcl) flow/ports.tcl FORCE
+$(BUILD)/clock_tree/inputs.sum: $(BUILD)/place/placed.def flow/clock_tree.tcl flow/scan_reorder.tcl flow/clock_report.tcl flow/useful_skew.tcl $(FLOW_CONFIG) $(SDC_ALL) $(wildcard tools/hooks/*.tcl) flow/ports.tcl FORCE
 	$(stamp)
 
 $(BUILD)/clock_tree/clock_tree.odb: $(BUILD)/clock_tree/inputs.sum

@@ -1,6 +1,8 @@
 # Useful skew
 # Registers at the end of the deepest cones take their clock later, by moving them off their leaf
-# net behind delay buffers, one leaf net at a time. A group moves only where the paths that its
+# net behind delay buffers, one leaf net at a time. Each buffer is a twin of the leaf's own driver
+# where that is a buffer, so the registers see the same clock slew: one pad buffer for 40 flops left
+# them 66 ps at TT in run 027, over the 60 ps limit. A group moves only where the paths that its
 # registers launch keep the shift with room. Hold checks at its registers that the shift breaks are
 # padded by the hold repair that follows, and their count is printed here.
 
@@ -39,11 +41,13 @@ foreach {pattern delay} $useful_skew_groups {
     }
     dict for {net pins} $by_net {
         set driver [[[ord::get_db_block] findNet [string map {\\ {}} $net]] getFirstOutput]
-        insert_buffer -net [get_nets $net] -load_pins [get_pins $pins] -buffer_cell $pad_cell \
+        set master [[[$driver getInst] getMaster] getName]
+        if {![string match BUF* $master]} { set master $pad_cell }
+        insert_buffer -net [get_nets $net] -load_pins [get_pins $pins] -buffer_cell $master \
             -location [centre [$driver getInst]] -buffer_name useful_skew_buffer -net_name useful_skew
         for {set i 1} {$i < $count} {incr i} {
             set net [get_full_name [get_nets -of_objects [get_pins [lindex $pins 0]]]]
-            insert_buffer -net [get_nets $net] -buffer_cell $pad_cell -location [centre [$driver getInst]] \
+            insert_buffer -net [get_nets $net] -buffer_cell $master -location [centre [$driver getInst]] \
                 -buffer_name useful_skew_buffer -net_name useful_skew
         }
     }
