@@ -80,10 +80,10 @@ include grade/fast/spares.mk
 ABSTRACT_AGAINST ?= $(STALL)/views/tce.lef
 DROP_IN_BAD := $(CHECKS)/abstract_drop_in_bad
 
-check-abstract-drop-in: $(VIEWS)/tce.lef
+check-abstract-drop-in: $(BUILD)/views/tce.lef
 	python3 scripts/compare_abstract.py $< $(ABSTRACT_AGAINST)
 
-check-abstract-drop-in-bad: $(VIEWS)/tce.lef
+check-abstract-drop-in-bad: $(BUILD)/views/tce.lef
 	rm -rf $(DROP_IN_BAD) && mkdir -p $(DROP_IN_BAD)
 	python3 tests/cases/abstract_moved_pin.py $< $(DROP_IN_BAD)/tce.lef
 	@python3 scripts/compare_abstract.py $(DROP_IN_BAD)/tce.lef $(ABSTRACT_AGAINST) > $(DROP_IN_BAD)/check.log; \
