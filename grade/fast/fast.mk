@@ -105,5 +105,6 @@ FAST_SPARES_MAKE += THREADS=$(FAST_THREADS) STALL=$(STALL)
 # sign-off command and the project's checks
 .PHONY: fast-signoff
 fast-signoff:
+	$(MAKE) fast
 	$(MAKE) fast-spares
 	$(FAST_SPARES_MAKE) signoff SIGNOFF_OUT=$(FAST_SPARES)/signoff
