@@ -26,9 +26,10 @@ fast-spares: $(FAST)/eco/final.def $(FAST)/clock_tree/scan_chains.txt $(FAST)/sy
 
 ifdef GRADE
 ifdef SPARES_START
-# The grade's own sign-off, and its own ten worst paths to compare with
+# The grade's own sign-off. Its ten worst paths are listed alone: release 1.3's list is at another
+# period, and the grade's flow builds no views before the spare stage.
 SIGNOFF_CONFIG := signoff/tce_fast.toml
-WORST_PATHS_AGAINST := $(FAST)/checks/worst_paths/worst_paths.tsv
+WORST_PATHS_AGAINST :=
 
 # Area budget: the floorplan check's ceiling (63% planned, 12 points over it) less the placed cells
 # of the start, and less a reserve for the hold cells of a later ECO
