@@ -20,6 +20,27 @@ tce,setup_slack_ns,0.01189
 tce,synth_cells,62944
 tce,timed_endpoints,61842
 tce,wire_length_um,351371
+tce_fast,bench_frame_barrier_apply_cycles,373
+tce_fast,bench_lanes,8
+tce_fast,bench_reuse_cycles_per_block,8
+tce_fast,bench_reuse_fill_cycles,19
+tce_fast,bench_reuse_latency_cycles,19
+tce_fast,bench_search_cycles_per_block,16
+tce_fast,bench_search_fill_cycles,57
+tce_fast,cell_area_um2,10782.3
+tce_fast,core_area_um2,21163.9
+tce_fast,die_area_um2,21836.3
+tce_fast,excepted_endpoints,2509
+tce_fast,exceptions,17
+tce_fast,hold_slack_ns,0.004615
+tce_fast,max_delays_ns,6.6122
+tce_fast,period_ns,0.6122
+tce_fast,power_mw,71.3329
+tce_fast,search_lane_cycles_per_block,128
+tce_fast,setup_slack_ns,0.010796
+tce_fast,synth_cells,64247
+tce_fast,timed_endpoints,62430
+tce_fast,wire_length_um,355602
 tce_frame_stats,bench_frame_barrier_apply_cycles,335
 tce_frame_stats,bench_lanes,8
 tce_frame_stats,bench_reuse_cycles_per_block,8
