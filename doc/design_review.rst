@@ -5,14 +5,17 @@ The plan was read before any design work by working concrete cases through
 it, and a fault was kept only where a failing case showed it. A second
 reading of the control design added DR-12 to DR-15. The frame statistics
 change of release 1.1 was given the same reading, which added DR-16 to DR-20,
-the spare cell plan of release 1.2, which added DR-21 to DR-25, and the stall
-flag plan of release 1.3, which added DR-26 to DR-29.
+the spare cell plan of release 1.2, which added DR-21 to DR-25, the stall
+flag plan of release 1.3, which added DR-26 to DR-29, and the plan of the
+1.6335 GHz speed grade (release 1.4), which added DR-30 to DR-34.
 Every finding was accepted. The specification and the RTL carry the fixes of
 DR-1 to DR-15, and the documents and the RTL of release 1.1 those of DR-16,
 DR-17, DR-19 and DR-20, and the layout ECO of release 1.1 (``eco/frame_stats``)
 that of DR-18. The spare stage of release 1.2 (``eco/spares``) carries the
-fixes of DR-21 to DR-25, and the patches and stage of release 1.3
-(``eco/stall``) those of DR-26 to DR-29. The runs named below are runs of the testbench (``tb/``, and for
+fixes of DR-21 to DR-25, the patches and stage of release 1.3
+(``eco/stall``) those of DR-26 to DR-29, and the grade's sources, settings and
+configuration (``grade/fast``, ``signoff/tce_fast.toml``) those of DR-30 to
+DR-34. The runs named below are runs of the testbench (``tb/``, and for
 DR-16 to DR-20 its release 1.1 patch), and the figures come from its workload
 run.
 
@@ -394,6 +397,76 @@ run.
        plan's count). ``make stall-slack`` gives every tapped and rerouted
        net's slack before and after, and ``make worst-paths`` compares the
        1.3 views with 1.2's.
+   * - DR-30
+     - The port input paths lose the whole 61.2 ps of the shorter period.
+       ``pix_tvalid`` had +23.9 ps at 673.4 ps (run 020), so about -37 ps at
+       612.2 ps. ``accept`` feeds the one-cycle ``pix_tready`` loop, the slot
+       counters, the frame state and the 278-bit beat register's enable.
+       Useful skew on port registers is bounded by the 30.6 ps window,
+       cloning does not apply to one pin, and the loop can't be retimed.
+     - high
+     - The port paths are a survey group of their own. The plan allows the
+       beat and history registers to load every cycle, with a registered
+       accept downstream, at the cost of one reuse cycle. The grade did not
+       need it: SLVT swaps on the port cones from the clock tree stage on
+       closed them, with the ready register, slot counter and spacing count
+       left in their loop.
+     - The survey (run 023) with the port group, -37.3 ps on ``pix_tvalid``
+       and -36.9 ps on ``enc_tready``. On the grade's layout (run 028) the
+       same survey gives ``pix_tvalid`` +11.5 ps, ``enc_tready`` +11.7 ps and
+       the dispatch loop +16.4 ps on the flow's SPEF. Sign-off ``slack`` and ``constrained`` on ``tce_fast``, the
+       locked bench bit-exact on the grade's RTL and netlists at
+       ``+period_ns=0.6122``, reuse latency 19 cycles (FIGURE line).
+   * - DR-31
+     - Search stages can break the two-entry search buffer. A credit taken at
+       a block's start returns after the egress handshake. With two credits,
+       one block per 16 cycles holds only while that takes at most 32 cycles,
+       and four added stages would give 33 cycles, 16.5 cycles a block and
+       132 lane-cycles against the locked 128.
+     - medium
+     - A search block's credit returns within 2 x 128/L = 32 cycles of its
+       start, stated as a rule for any search-path stage (specification,
+       Speed grade, Search buffer credit). The count is 29 cycles, and the
+       grade adds no stage.
+     - The bench workload's FIGURE lines on the grade's RTL, 16 search cycles
+       a block at 8 lanes (128 lane-cycles, the locked goal), and the
+       specification's count of 29, derived from the RTL and seen in every
+       testbench run with ``enc_tready`` high and no reuse win.
+   * - DR-32
+     - Only 1.3 points of utilization are left. The floorplan check allows
+       75%, release 1.3 stands at 73.7% with its spares, so about 275 um2
+       remain in the fixed outline for clones, retiming flops, hold cells and
+       spares.
+     - medium
+     - An area budget. Utilization was measured at the first placed run and
+       the spare count is set from what is left, by the spare stage's area
+       budget (75% of the core less the placed cells and a 30 um2 reserve).
+       The ceiling is not raised. SLVT swaps cost no area, and the grade
+       adds no retiming flop.
+     - ``make check-floorplan`` on the grade's layout (74.0% with 1,479
+       spares, run 028) and the area figures of runs 024 to 028 (72% placed
+       at the first placed run).
+   * - DR-33
+     - CI can't stay within 30 minutes as planned. It took 33 minutes at
+       release 1.3, release 1.0's chain alone takes 11.5, so a second full
+       flow with its checks gives about 46 minutes with the same cores.
+     - medium
+     - CI routes release 1.0 (8 threads) and the grade (6 threads) side by
+       side, each in its own build folder, with the bench runs of the five
+       configurations beside them.
+     - The CI time measured from a clean clone, 25 minutes at fd81e84 (run
+       028), in runs/, and the README's list of where each stage is checked.
+   * - DR-34
+     - The margin target was set on sign-off's extraction. Closing about
+       50 ps by it ends near +0.3 ps there and about -5.4 ps on the flow's
+       SPEF, which CI's routed check and the hand-off views read, so CI would
+       fail on an unlisted negative slack.
+     - low
+     - The target is the margin on the flow's SPEF (55.3 ps in the survey),
+       with sign-off's extraction as the cross-check (49.5 ps).
+     - CI's routed slack check on the grade (``check-reports``, which now
+       also fails on a summary slack of -0.0), ``make check-views`` and
+       ``make worst-paths`` at 612.2 ps.
 
 The same reading found that the tag is opaque and that no rule bounds the
 length of a frame, so the frame statistics counts saturate at all ones

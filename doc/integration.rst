@@ -442,6 +442,57 @@ Used by release 1.3                       5    5      4     1    3      1       
 
 .. spares left: end
 
+Release 1.4: the 1.6335 GHz speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is a second speed grade of the same macro, with ``clk`` at
+612.2 ps. It drops into the SoC row where the 1.485 GHz macro stands: its
+abstract has release 1.3's size, and every signal and supply pin has release
+1.3's shapes (``make check-abstract-drop-in`` on the grade's build compares
+the two LEF files, 4 of 4 checks, run 028). The function, the registers and
+the software sequence are release 1.3's. A row holds instances of one grade
+only, since the parent's clock and its port budgets follow the grade.
+
+The two grades have their own views, built from their own layouts. The
+1.485 GHz views are release 1.3's (``build/stall/views``). The grade's views
+are the same files under ``build/fast/spares/views``, built from the grade's
+spare stage by ``make fast-signoff``. The hand-off SDC of the grade sets
+``clk`` at 612.2 ps, and its port budgets are the same absolute figures as
+release 1.3's, so the macro's own share of each port path is 61.2 ps smaller.
+The spare listing of the grade has 1,479 spares in 157 clusters, with the
+same kinds as release 1.2.
+
+.. table:: Clock latency in the grade's Liberty views (ps) at 0 ps input transition, run 028 (commit fd81e84)
+
+   ============  ======  ===============  ===============
+   Clock         Corner  Rise, min / max  Fall, min / max
+   ============  ======  ===============  ===============
+   ``clk``       SS      260.4 / 310.6    279.1 / 335.1
+   ``clk``       TT      206.7 / 245.7    219.2 / 261.2
+   ``clk``       FF      176.5 / 210.9    184.7 / 221.9
+   ``apb_pclk``  SS      81.9 / 96.6      81.1 / 106.0
+   ``apb_pclk``  TT      61.4 / 75.9      61.2 / 79.6
+   ``apb_pclk``  FF      50.0 / 64.9      49.9 / 66.1
+   ============  ======  ===============  ===============
+
+The latest ``clk`` arrival is about 2.6 ps later than release 1.3's at SS,
+because the candidate unit's palette registers take their clock one buffer
+later (useful skew), and the mean arrival is 290.5 ps against 288.8 ps. On
+run 028 ``make check-views`` passed in both modes at TT and FF and in shift
+mode at SS. In the functional SS view the delay from ``apb_pclk`` to
+``apb_pready`` is 12.94 ps shorter than flat timing, over the 10 ps limit, an
+open item in ``signoff/pending``. That arc has 4.65 ns of slack. Every other
+arc agrees within 3.1 ps, and the latencies within 0.1 ps.
+
+At 612.2 ps the ratio of ``clk`` to ``apb_pclk`` is 8.2. The testbench runs
+at both periods on the grade's RTL, and a settings copy at the frame barrier
+takes 373 ``clk`` cycles in the workload against 335 at 673.4 ps.
+
+The grade's workload power at TT is 71.33 mW against 66.05 mW for release
+1.3, of which 8.54 mW is the clock tree (7.15 mW) and 1.60 mW leakage
+(1.57 mW). Static IR drop is 1.35% on VDD and 1.45% on VSS, against 1.21%.
+The RAMs' figures in these are estimates from their typical views.
+
 RAM views
 ---------
 

@@ -44,7 +44,18 @@ with every clone. Each release's run has a record in ``runs/``.
        M2 to M7 and V1 to V6 masks are new. Releases 1.0 to 1.2 build as before, and ``make
        signoff`` signs off 1.0, 1.1, 1.2 and 1.3 in turn. The mask check is new, and the spare
        and chain listings gain the used spares.
+   * - 1.4
+     - not yet released
+     - run 028 (development build), run 029 (``make signoff`` from a clean checkout of 54821ca)
+     - The 1.6335 GHz speed grade: release 1.3's function in a layout of its own in release 1.0's
+       outline, with release 1.3's pins (``grade/fast``, ``build/fast``), signed off with
+       ``signoff/tce_fast.toml``. The sign-off command passes, but one project check is open: in the
+       functional SS view the arc from ``apb_pclk`` to ``apb_pready`` differs from flat timing by
+       12.94 ps, over the 10 ps limit (``signoff/pending``). The grade is a release once that
+       closes. ``make signoff`` signs off 1.0, 1.1, 1.2, 1.3 and then the grade.
 
 To build a release, check out its commit into an empty folder and run ``make signoff``. Release
 1.3's build folder holds the four layouts: ``build/flow`` is release 1.0's, ``build/frame_stats``
-release 1.1's, ``build/spares`` release 1.2's and ``build/stall`` release 1.3's.
+release 1.1's, ``build/spares`` release 1.2's and ``build/stall`` release 1.3's. From 54821ca the
+folder also holds the grade: its flow in ``build/fast`` and its spare stage, views and sign-off in
+``build/fast/spares``.

@@ -15,7 +15,9 @@ of one frame may leave out of order.
 
 The macro is one flat level, ``tce``, clocked at 1.485 GHz (673.4 ps) at the
 slow corner. Four instances are placed in a row, one per 4K120 stream, and
-neighbouring instances chain the frame sideband from west to east.
+neighbouring instances chain the frame sideband from west to east. A second
+speed grade runs the same function at 1.6335 GHz (612.2 ps) in the same
+outline, with the same pins (Speed grade 1.6335 GHz).
 
 Ports, registers and every case in which two requests meet on one resource
 are in the interface specification. This document gives
@@ -834,3 +836,219 @@ Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps and a
 mesh on M8 and M9, with the supply pins on M9. M5 straps cross every RAM to
 reach its M4 supply pins. Static IR drop must stay at or below 2% per rail,
 with 1.5 mW for each 256 x 64 RAM and 1.2 mW for each 128 x 64 RAM.
+
+
+Speed grade 1.6335 GHz
+----------------------
+
+The grade runs ``clk`` at 612.2 ps at SS 0.63 V 100 C, eleven times the
+148.5 MHz video reference, with every other limit of the specification
+unchanged. It is a drop-in for the 1.485 GHz macro in the SoC row. The outline,
+pin shapes and order, clock pin, supply pins and mesh, and RAM types are
+release 1.3's, and so is the function, bit for bit, with the frame statistics
+and the stall flag. Its layout is new. The grade synthesizes release 1.3's
+patched RTL (release 1.0's RTL with the frame statistics and stall flag
+patches) at its own period, and ``grade/fast/`` holds its constraints, its
+settings and any RTL patch of its own. It has none, so the reuse path stays
+at 19 cycles and the dispatch loop at one.
+
+Timing margin
+~~~~~~~~~~~~~
+
+The grade runs ``clk`` at 612.2 ps at SS, 61.2 ps less than release 1.3, with the same 20 ps of
+setup uncertainty, 5% OCV and absolute port budgets. Its function is release 1.3's, so we start
+from release 1.3's final layout and time it at the grade's period before changing anything. On the
+flow's own extraction that layout misses setup by 55.3 ps at 1,666 endpoints (TNS -42.0 ns), and
+on sign-off's extraction by 49.5 ps at 1,487 endpoints. The grade must therefore find 55.3 ps on
+its worst path, counted on the flow's SPEF, which is the one that the hand-off views carry. These
+figures are from the timing survey (``make fast-survey``, run 023) of release 1.3's build of
+df76d5c.
+
+At the grade's period release 1.3's stall snapshot flop needs the held-data bound of the other
+``STATUS`` bits, one grade core period without clock latency. Without it the crossing to
+``apb_pclk`` is timed between edges 2.2 ps apart and fails by about 400 ps, which is not a real
+path. The grade's own netlist comes from the patched RTL, so its flag is an ordinary register of
+``tce_regs`` and is bounded by the crossing constraints of the grade.
+
+The failing paths are in the units that hold the tightest paths of every release: the colour
+conversion, the reuse refit, the candidate unit and the eight lanes. Their wires are short (nets
+are at most 4% of a failing path's delay), so placement will not find the margin. Two kinds of
+path need different fixes. The lanes, the conversion's own stages and the port paths are mostly
+LVT, and SLVT closes them. The reuse refit and the candidate stage run about 18 cells and are
+already about 90% SLVT, so they need useful skew or a register moved in the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (launch to capture)
+     - Ends
+     - Worst (ps)
+     - Cause
+     - Fix and expected gain on the worst path
+   * - Reuse refit (``u_reuse``)
+     - 241
+     - -55.3
+     - logic depth
+     - skew 35.3 ps, SLVT 5.0 ps, placement 1.8 ps, RTL 13.2 ps
+   * - Candidate unit (``u_search.u_cand``)
+     - 380
+     - -54.8
+     - logic depth
+     - skew 54.0 ps, SLVT 0.8 ps
+   * - Ingress into colour conversion
+     - 176
+     - -54.6
+     - fan-out
+     - skew 45.9 ps, clone of ``blk_start`` 8.7 ps (56.0 ps alone)
+   * - Colour conversion stages
+     - 57
+     - -49.2
+     - Vt
+     - SLVT 49.2 ps
+   * - Colour conversion into reuse test
+     - 134
+     - -47.9
+     - logic depth
+     - SLVT 40.4 ps, placement 2.2 ps, RTL 5.3 ps
+   * - Each lane
+     - 39 to 63
+     - -41.8 to -49.2
+     - Vt
+     - skew 29 to 47 ps, SLVT the rest
+   * - Ports into ingress and egress
+     - 146
+     - -37.3
+     - Vt, skew
+     - skew 26.1 ps, SLVT 11.2 ps
+   * - Dispatch loop (``dec_valid`` to ``ready_q``)
+     - 1
+     - -28.5
+     - Vt
+     - skew 26.3 ps, SLVT 2.2 ps (SLVT alone up to 98.8 ps)
+   * - All failing endpoints
+     - 1,666
+     - -55.3
+     -
+     - left after skew 625, after clones 561, after SLVT 16, after placement 14, after RTL 0
+
+The fixes are taken cheapest first. Useful skew moves a capture register later by at most the
+slack of the stage that it launches, within the 60 ps skew and 380 ps insertion limits, and a port
+register stays within 5% of the period (30.6 ps) of the mean arrival. SLVT is taken to save 15 to
+20% of an LVT cell's delay. Swapping every LVT cell on a failing path (6,087 cells) would take the
+SLVT share from 9.9% to 18.2%, well inside the 32% limit. The dispatch loop is never pipelined, so
+it takes SLVT and a stronger decision flop (``dec_valid`` is an SDFHx1 that takes 93.9 ps to drive
+its five loads). The 14 endpoints left after the other fixes, 10 in the reuse refit and 4 from the
+conversion into the reuse test, need a register moved in the RTL.
+
+The skew gains are upper bounds, since each register is moved alone and hold was not timed. Hold
+at FF is only +3.1 ps in release 1.3, so every capture register that is moved later must have its
+hold paths padded.
+
+Search buffer credit
+~~~~~~~~~~~~~~~~~~~~
+
+The search takes a credit in the cycle in which the window advances (cycle 0
+below), and the credit can be taken again for another block from cycle 29,
+with ``enc_tready`` high and no reuse result at arbitration. The 29 cycles are
+the 16 in which the sequencer issues the block to the lanes and the 13
+registers that its last evaluations and its result then pass through, the
+credit counter included. At L = 8 a block starts every 16 cycles, so the
+credit of a block must be free again by the start of the block after next,
+32 cycles after its own. Any stage added on the search path, from the lane
+issue up to ``search_release``, must keep the credit's return within 32
+cycles of the block's start, which leaves room for three. A reuse result that
+wins arbitration holds the search result for one cycle, and low
+``enc_tready`` holds it for as long as it lasts, so 29 is the least count and
+the one the rule is checked against.
+
+=====  =============================  =====================  ==========================================
+Cycle  Stage                          File                   Registers
+=====  =============================  =====================  ==========================================
+0      window advance, credit taken   ``tce_search.sv``      ``credits`` (from ``win_advance``)
+1-16   sequencer, slices 0 to 15      ``tce_search.sv``      ``busy``, ``count``
+17     lane issue                     ``tce_search.sv``      ``lane_palettes``, ``stage_endpoints[1]``,
+                                                             ``stage_count[1]``, ``stage_valid[1]``
+18     lane input                     ``tce_lane.sv``        ``pixel``, ``palette``
+19     channel distances              ``tce_pixel_eval.sv``  ``distance``
+20     squared errors                 ``tce_pixel_eval.sv``  ``colour_error``
+21     least error and index          ``tce_pixel_eval.sv``  ``error``, ``index``
+22     lane error groups              ``tce_search.sv``      ``stage_sum``, ``lane_indices``
+23     candidate sum                  ``tce_search.sv``      ``candidate_sum``, ``candidate_done``
+24     best so far, result            ``tce_search.sv``      ``best_error``, ``best_endpoints``,
+                                                             ``srch_valid``
+25     search buffer                  ``tce_egress.sv``      ``search_entry``, ``search_write``
+26     arbitration                    ``tce_egress.sv``      ``select_valid``, ``select_result``
+27     egress register, handshake     ``tce_egress.sv``      ``out_valid`` (``enc_tvalid``),
+                                                             ``enc_tdata``, ``out_reuse``
+28     credit return                  ``tce_egress.sv``      ``search_release``
+29     credit free                    ``tce_search.sv``      ``credits``
+=====  =============================  =====================  ==========================================
+
+The cycle of a stage is the first in which its registers hold the block's
+last evaluations (slice 15) or its result. The counter reads ``credits`` and
+not ``search_release``, so a credit returned in cycle 28 starts a block in
+cycle 29 at the earliest.
+
+The counts below are from the testbench runs of release 1.3's patched RTL at
+3b02bce, with display statements in a copy of the RTL. Over all twelve runs
+(7,681 blocks), every block that met neither a reuse result at arbitration
+nor low ``enc_tready`` counted exactly 29. The workload run prints 16.000
+search cycles per block at 8 lanes, which is 128 lane cycles per block.
+
+============  ======  ===========================  =====
+Run           Blocks  Count, ``enc_tready`` high   Most
+============  ======  ===========================  =====
+workload      960     29 (960)                     29
+hist_timing   519     29 (257), 30 (1 reuse win)   76
+backpressure  480     29 (429)                     1421
+============  ======  ===========================  =====
+
+Closing the grade
+~~~~~~~~~~~~~~~~~
+
+The survey's plan was taken in its order of cost, and each step was judged on
+a whole layout (runs 024 to 026). The flow's settings for the grade
+(``grade/fast/settings.tcl``) differ from the release's in four places.
+
+Repairs may change a cell's Vt from the clock tree stage on. Swaps at
+placement, where the clocks are still ideal, took the SLVT share from 13% to
+33% in run 024, over the 32% limit, for paths that the tree then relieved.
+
+The ECO starts by sending back to LVT every SLVT cell whose paths keep
+10 ps of setup, cell by cell with the timer, and takes a swap back where a
+path falls under that. A swap keeps the cell's footprint and pins, so the
+wiring stands. In run 025 this sent 14,538 of 23,117 SLVT cells back and left
+15.9% of the cells SLVT.
+
+The candidate unit's palette registers (1,536 flops on 38 leaf nets) take
+their clock one pad buffer later, about 20 ps. They end the 23-cell
+interpolation cone, the only group that still missed after run 025's ECO
+(-1.5 ps), and the paths they launch into the candidate bank kept 306 ps.
+The 48 hold checks that this broke were padded by the tree stage's hold
+repair.
+
+Every repair aims for 8 ps of setup, the ECO's routed repair included, to
+leave room for the next stage's wires.
+
+============================  ========  ========  ========  ========  ========
+Figure                        Run 024   Run 025   Run 026   Run 028   Limit
+============================  ========  ========  ========  ========  ========
+Setup at SS, flow's SPEF      -0.04 ps  -1.5 ps   +2.5 ps   +6.0 ps   >= 0
+Hold, flow's SPEF             +6.2 ps   +6.2 ps   +5.9 ps   +4.6 ps   >= 0
+SLVT share                    32.9%     15.9%     13.0%     12.1%     <= 32%
+Placed utilization            71%       72%       72%       72%       -
+Final utilization             73%       73%       73%       74.0%     <= 75%
+============================  ========  ========  ========  ========  ========
+
+Run 028 is the grade with its spares. Its floorplan keeps four rows free
+across each RAM channel, centred 14.4 um under the core's north edge, until
+the end of the ECO, where release 1.2's spare plan seats the upper channel
+clusters. Without them the history channels had no room for a cluster's scan
+flop (run 027). The spare stage's area budget is 75% of the core less the
+placed cells and a 30 um2 reserve, 350.6 um2 in run 028, of which the 1,479
+spares take 158.6 um2. By sign-off's extraction the grade has +10.8 ps of
+setup at SS and +4.6 ps of hold at FF.
+
+No path needed the RTL retiming that the plan kept for last. The reuse
+refit and the candidate unit closed with SLVT on the cells that synthesis
+had left LVT, the useful skew, and the repairs' sizing.

@@ -297,6 +297,72 @@ markers in the flow's rows and the kit's deck in sign-off's rows.
      - 0 router, 0 deck
      - 10,725 um2 of cells
      - unchanged
+   * - `023 <023_fast_survey.rst>`_, survey: release 1.3's final layout timed at the grade's 612.2 ps
+     - release 1.3 (df76d5c)
+     - 3b02bce (survey scripts)
+     - timing of the final layout
+     - -55.3 (flow's SPEF), -49.5 (sign-off's extraction)
+     - -42,009
+     - -
+     - -
+     - -
+     - as release 1.3
+     - 72,953, 9.9% SLVT
+   * - `024 <024_fast_vt_swaps.rst>`_, grade: Vt swaps in every repair
+     - 1.3 patched, at 612.2 ps
+     - before 120e24d
+     - ECO
+     - -0.04
+     - -0.0
+     - +6.2
+     - -
+     - 0 router
+     - 73%
+     - 72,458, 32.9% SLVT
+   * - `025 <025_fast_vt_recovery.rst>`_, grade: Vt swaps from the tree on, SLVT recovery, 8 ps margin
+     - as 024
+     - 120e24d
+     - ECO
+     - -1.5
+     - -3.6
+     - +6.2
+     - -
+     - 0 router
+     - 73%
+     - 72,679, 15.9% SLVT
+   * - `026 <026_fast_useful_skew.rst>`_, grade: useful skew on the candidate palettes
+     - as 024
+     - 120e24d, 56589f9
+     - ECO
+     - +2.5
+     - 0
+     - +5.9
+     - -
+     - 0 router
+     - 73%
+     - 72,245, 13.0% SLVT
+   * - `027 <027_fast_spares.rst>`_, grade: rows kept for the spare clusters, spare stage, sign-off
+     - as 024
+     - ab9e2ca
+     - sign-off (clock slew failed)
+     - +12.4 (sign-off), +7.7 (flow)
+     - 0
+     - +3.2 (FF)
+     - -
+     - 0 router, 0 deck
+     - 74.0%
+     - 1,530 spares, 12.1% SLVT
+   * - `028 <028_fast_grade.rst>`_, grade: its layout, spares, views, checks and sign-off
+     - as 024
+     - fd81e84
+     - sign-off PASS; views check open
+     - +10.8 (sign-off), +6.0 (flow)
+     - 0
+     - +4.6 (FF)
+     - -
+     - 0 router, 0 deck
+     - 10,782 um2 of cells, 74.0%
+     - 74,976 placed, 1,479 spares, 12.1% SLVT
 
 ``placed.png`` (``make picture``) is the placement of run 013, and ``routed.png`` (``make
 routed-picture``) the routed layout of release 1.1 (run 017): RAM rows on the north edge with their

@@ -435,7 +435,8 @@ def main():
     paths = [figures for figures in paths if figures["slack"] < 0 or by_end[figures["end_pin"]]["slack_ps"] < 0]
 
     out = []
-    margin = -min(0.0, min(row["slack_ps"] for row in by_end.values() if row["capture_clock"] == CLOCK))
+    worst_clock = min(row["slack_ps"] for row in by_end.values() if row["capture_clock"] == CLOCK)
+    margin = max(0.0, -worst_clock)
 
     # Histogram by unit
     clock_ends = [row for row in by_end.values() if row["capture_clock"] == CLOCK]
@@ -651,7 +652,7 @@ def main():
     out.append("SLVT share: %d of %d cells, %.1f%% (at most %.0f%%)" % (slvt, total, 100.0 * slvt / total,
                                                                        100 * SLVT_SHARE_MAX))
     out.append("Margin to find on the flow's SPEF: %.1f ps (worst %s slack %.1f ps, %d endpoints below zero, TNS %.1f ps;"
-               " every group %.1f ps, TNS %.1f ps)" % (margin, CLOCK, -margin, len(paths),
+               " every group %.1f ps, TNS %.1f ps)" % (margin, CLOCK, worst_clock, len(paths),
                                                       sum(f["slack"] for f in paths), worst_all, tns_all))
     if signoff:
         out.append("Sign-off's extraction: setup at SS %.1f ps (%s), %s" % (signoff[0], signoff[2], signoff[1]))

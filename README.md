@@ -11,59 +11,59 @@ in a row at a pitch of 237.6 um in the SoC, one per 4K120 stream. From release 1
 software the number of blocks of each frame that left through the reuse test and that went to the
 search. From release 1.2, 1,544 spare cells in 164 clusters let a later fix be made in the metal
 and via layers alone. From release 1.3, 25 of them make a flag that tells software whether ingress
-took a waiting beat late in a frame (`FRAME_SEARCHED` bit 21), with only metal and via masks new.
+took a waiting beat late in a frame (`FRAME_SEARCHED` bit 21), with only metal and via masks new. A second
+speed grade (release 1.4) runs the same function at 1.6335 GHz in the same outline, with the same
+pins, from a layout of its own.
 
-![Layout of release 1.2 (drawn from run 018's build, whose final DEF is byte for byte that of run 019): RAM rows on the north edge, pin bands west and east, scan and APB pins south; spare clusters circled, full in white, channel in yellow, SLVT in magenta](runs/spares.png)
+![Layout of the 1.6335 GHz grade, drawn by `make fast-signoff` from run 028's spare build (commit fd81e84): RAM rows on the north edge, pin bands west and east, scan and APB pins south; spare clusters circled, full in white, channel in yellow, SLVT in magenta](runs/fast.png)
 
-**Status: signed off, release 1.3.** Release 1.3 is commit df76d5c: release 1.2 with the ingress
-stall flag built from 25 of its spares on its final database, with no cell added, removed, moved
-or resized and every other net's wiring held, so that only the M2 to M7 and V1 to V6 masks are
-new. `make signoff` from a clean checkout of df76d5c builds and signs off release 1.0
-(`signoff/tce.toml`, `build/flow`), release 1.1 (`signoff/tce_frame_stats.toml`,
-`build/frame_stats`), release 1.2 (`signoff/tce_spares.toml`, `build/spares`) and release 1.3
-(`signoff/tce_stall.toml`, `build/stall`) in turn; all four gave SIGNOFF PASS with every project
-check passing, and so did `signoff run --release` on that build for each configuration (run 021).
-Release 1.2 is commit aab34bb (run 019), release 1.1 commit f7228dc (run 017) and release 1.0
-commit 2190076 (run 014). The releases, their commits and runs are listed in `doc/releases.rst`.
-`signoff/pending` is empty.
+**Status: release 1.3 signed off; the 1.6335 GHz grade (release 1.4) passes sign-off with one
+project check open.** Release 1.3 is commit df76d5c (run 021): release 1.2 with the ingress stall
+flag built from 25 of its spares, with only the M2 to M7 and V1 to V6 masks new. Release 1.2 is
+commit aab34bb (run 019), release 1.1 commit f7228dc (run 017) and release 1.0 commit 2190076
+(run 014). The grade synthesizes release 1.3's patched RTL at 612.2 ps and lays it out anew in
+release 1.0's outline, with release 1.3's pins (`make fast`, `build/fast`, `signoff/tce_fast.toml`).
+Its sign-off gives SIGNOFF PASS (run 028), but the project's views check fails on one arc of its
+functional SS view, the delay from `apb_pclk` to `apb_pready`, which is 12.94 ps shorter than flat
+timing against a limit of 10 ps. That item stands in `signoff/pending`, so the grade is not signed
+off and is not yet a release. `make signoff` builds and signs off releases 1.0 to 1.3 and then the
+grade; its run from a clean checkout is run 029. The releases, their commits and runs are listed
+in `doc/releases.rst`.
 
 ## Targets and results
 
-Release 1.3 (the stall flag, run 021 on df76d5c) beside release 1.2 (the spare layout, the same
-run), at SS 0.63 V 100 C unless named. Release 1.0's figures are in runs/017_release_1_1.rst and
-release 1.1's in runs/019_release_1_2.rst. The RAMs have typical-only views, so figures on paths
-through them, power and IR drop are estimates.
+The 1.6335 GHz grade (run 028 on fd81e84, the development build of the grade) beside release 1.3
+(run 021 on df76d5c), at SS 0.63 V 100 C unless named. Releases 1.0 to 1.2 are in
+runs/017_release_1_1.rst, runs/019_release_1_2.rst and runs/021_release_1_3.rst. The RAMs have
+typical-only views, so figures on paths through them, power and IR drop are estimates.
 
-| Target | Limit | Release 1.3 | Release 1.2 | Where |
+| Target | Limit | Grade, 1.6335 GHz | Release 1.3, 1.485 GHz | Where |
 |---|---|---|---|---|
-| Core clock, setup at SS, func | 673.4 ps, slack >= 0 | +11.7 ps, TNS 0 | +11.7 ps | sign-off `slack` |
-| Hold, all corners | slack >= 0 | +3.1 ps at FF, +14.3 ps at SS | +3.1 ps at FF, +14.4 ps at SS | sign-off `slack` |
-| Scan shift at 200 MHz, both clocks | slack >= 0 | setup +317.8 ps at SS, hold +3.1 ps at FF | setup +318.0 ps | sign-off `slack` |
-| Uncertainty, port budgets, driver, load, 5% OCV | as specified | met | met | sign-off `sdc`, `constrained` |
-| Clock insertion delay | <= 380 ps | 288.8 ps mean arrival (sign-off); 309.4 ps latest (own check) | same | sign-off `clocks`, `make check-clock` |
-| Clock skew | <= 60 ps | 35.8 ps (sign-off); 37.0 ps (own check) | same | sign-off `clocks`, `make check-clock` |
-| Port registers from the mean arrival | <= 33.7 ps | 15.6 ps | 15.6 ps | sign-off `clocks` |
-| Static IR drop per rail | <= 2% | 1.21% | 1.21% | sign-off `ir` |
-| SLVT share | <= 32% | 9.9% of the final cells | 9.9% | `make check-targets` |
+| Core clock, setup at SS, func | 612.2 ps and 673.4 ps, slack >= 0 | +10.8 ps, TNS 0 (+6.9 ps on the flow's SPEF) | +11.7 ps (+6.0 ps) | sign-off `slack`, `make check-reports` |
+| Hold, all corners | slack >= 0 | +4.6 ps at FF, +16.5 ps at SS | +3.1 ps at FF, +14.3 ps at SS | sign-off `slack` |
+| Scan shift at 200 MHz, both clocks | slack >= 0 | setup +410.3 ps at SS, hold +4.6 ps at FF | setup +317.8 ps, hold +3.1 ps | sign-off `slack` |
+| Uncertainty, port budgets, driver, load, 5% OCV | as specified, the same absolute budgets | met | met | sign-off `sdc`, `constrained` |
+| Clock insertion delay | <= 380 ps | 290.5 ps mean arrival (sign-off); 312.0 ps latest (own check) | 288.8 ps; 309.4 ps | sign-off `clocks`, `make check-clock` |
+| Clock skew | <= 60 ps | 30.7 ps (sign-off); 31.4 ps (own check) | 35.8 ps; 37.0 ps | sign-off `clocks`, `make check-clock` |
+| Port registers from the mean arrival | <= 5% of the period | 14.3 ps of 30.6 | 15.6 ps of 33.7 | sign-off `clocks` |
+| Static IR drop per rail | <= 2% | 1.35% VDD, 1.45% VSS | 1.21% | sign-off `ir` |
+| SLVT share | <= 32% | 12.1% of the final cells | 9.9% | `make check-targets` |
 | Reuse latency, throughput, full search | 22 cycles; 8; 128 lane-cycles | 19; 8; 16 x 8 = 128 | same | testbench workload, sign-off `goals` |
-| Outline, pins, pitch, clock pin, layers | as planned | unchanged (sign-off `frozen`: ports, pins, pin order, outline) | unchanged from 1.0 | sign-off `frozen`, `make check-floorplan`, `make check-targets` |
-| Metal-only fix: start cells added, moved, resized, removed | 0 | 0, 0, 0, 0; base layers, placement, clock tree and netlist held but for the used spares | - | sign-off `frozen`, `goals` |
-| Metal-only fix: nets routed, masks | 60 (plan); metal and via only | 60; M2 to M7 and V1 to V6 new, base layers, M1, M8 and M9 unchanged | - | sign-off `goals`, `make check-masks` |
-| Fix's taps: setup kept on a tapped net | 20 ps (plan) | 23.9 ps least (`pix_tvalid`) | - | `make stall-slack` (run 020) |
-| Spares: every start register within 20 um of a full or channel cluster | 20 um | 19.83 um furthest; 25 used, 1,191 gates and flops left | 19.83 um; 1,544 and 459 nets | `make check-spares` |
-| Size | about 80,000 placed instances | 72,953 placed cells and 11 RAMs, 73.7% | same | sign-off `placement`, `size` |
+| Dispatch loop and port paths | one cycle; slack >= 0 | +16.4 ps inside the loop; `pix_tvalid` +11.5 ps, `enc_tready` +11.7 ps (flow's SPEF) | one cycle | `make fast-survey` on the grade |
+| Outline, pins, pitch, clock pin, layers | release 1.3's | the same LEF size, signal and supply pins as release 1.3 | unchanged from 1.0 | sign-off `frozen`, `make check-abstract-drop-in`, `make check-floorplan` |
+| Size and utilization | about 80,000 placed instances; <= 75% | 74,976 placed cells and 11 RAMs, 74.0% | 72,953, 73.7% | sign-off `placement`, `make check-floorplan` |
+| Spares: every start register within 20 um of a full or channel cluster | 20 um | 19.23 um furthest, 1,479 spares in 157 clusters | 19.83 um, 1,544 (25 used) | `make check-spares` |
 | Routing, DRC, LVS | clean | 0 router markers, DRC 0, LVS pass | same | sign-off `routing`, `drc`, `lvs` |
-| Timing views against flat timing | within 10 ps | pass, both modes, three corners | pass | `make check-views` |
+| Timing views against flat timing | within 10 ps | open: `apb_pready` from `apb_pclk` 12.94 ps in the functional SS view; the other five views pass | pass | `make check-views` |
 | Hand-off SDC | loads with the views alone | 7 of 7 checks in each of six files | same | `make check-handoff-sdc` |
-| Function | bit-exact with the C model | 12 of 12 runs on RTL, synthesized and final netlists, with the stall flag checked frame by frame | 12 of 12 | sign-off `bench`, `gatesim`, `equiv`, `rtl` |
-| Coverage and mutants | 90%; 26 of 30 and 14 of 20 | lines 100%, branches 99.4%; 30 of 30 and 20 of 20 | same | sign-off `coverage`, `mutants` |
+| Function | bit-exact with the C model | 12 of 12 runs on RTL, synthesized and final netlists at 612.2 ps; 12 of 12 on RTL at 673.4 ps | 12 of 12 | sign-off `bench`, `gatesim`, `equiv`, `rtl`, `make fast-bench-release-period` |
+| Coverage and mutants | 90%; 26 of 30 and 14 of 20 | lines 100%, branches 99.4%; all mutants caught | same | sign-off `coverage`, `mutants` |
 
-Power on the workload at TT is 66.05 mW in releases 1.2 and 1.3 (65.78 mW in release 1.1), of
-which 30.7 mW is the RAMs' stated power; the spares add 0.09 mW in the clock tree and 7 uW of
-leakage. The ten worst setup paths at SS are those of release 1.1, in the colour conversion, the
-reuse refit and the candidate stage; the stall flag moved none of them by more than 0.4 ps, and on
-the hand-off views the worst is 6.0 ps (6.3 ps in release 1.2; `make worst-paths`,
-runs/021_release_1_3.rst). The stall flag's wiring adds 674 um.
+Power on the workload at TT is 71.33 mW for the grade against 66.05 mW for release 1.3, of which
+8.54 mW (7.15 mW) is the clock tree, 1.60 mW (1.57 mW) leakage and 32.1 mW the RAMs' stated power.
+The grade's ten worst setup paths on its views have 6.0 ps and more, in the queue window into the
+candidate unit, the reuse refit, the candidate unit and the lanes (runs/028_fast_grade.rst). Under
+release 1.3's 673.4 ps the grade's layout has 67.2 ps of setup.
 
 The placed size is below the 80,000 instances of the plan: fixing the hold buffers at their cause
 (scan chains ordered by clock tree leaf, run 010) took them from 9,488 to 2,477.
@@ -89,8 +89,28 @@ mutants of the stall flag that the bench did not catch are proved equivalent by 
 function and region is held to the build in CI. The bench's core-reset sweep across a statistics
 read now reaches every `clk` interval of every `apb_pclk` slot (run 022).
 
+Closed for the 1.6335 GHz grade (runs 023 to 028): the survey of release 1.3 at 612.2 ps (55.3 ps
+to find on the flow's SPEF), a layout that meets setup and hold at every corner in both modes by
+sign-off's extraction and the flow's SPEF, with 12.1% SLVT and 74.0% utilization, every check of
+the sign-off command on the development build (SIGNOFF PASS, run 028), the locked bench bit-exact
+on the grade's RTL and netlists at 612.2 ps and on its RTL at 673.4 ps, the spare stage of release
+1.2 with its checks and bad inputs, the abstract held pin for pin to release 1.3's with a bad
+input, and every project check but the views on the grade's layout. No RTL change was needed.
+
 Open, not judged or only estimated:
 
+- The grade's functional SS view gives the delay from `apb_pclk` to `apb_pready` 12.94 ps shorter
+  than flat timing, over the 10 ps limit (`signoff/pending`, run 028). Flat timing carries the
+  worst input slew of an OAI21xp5 on the APB reset fan-out into the path, where the view's timer
+  keeps the path's own. One look, no fix yet, so the grade is not signed off.
+- The grade's flow takes each figure on the whole design: the Vt recovery sends cells back one at a
+  time against their own paths and can lose up to 1 ps on another path through a changed input
+  load; the useful skew moves one named group, and 42 hold checks it breaks are padded; a spare
+  flop's clock join reaches 57 um in the grade (26 um in release 1.2). The survey's gains per step
+  are shares of reported delays, not timed netlists, and its port slacks depend on the register
+  that the budgets count from.
+- `make signoff` from a clean checkout (run 029) covers the five configurations; `--release` on each
+  is recorded there as far as it ran.
 - The stall fix's tap estimates are lumped loads. The two reset taps lost 11 ps more than
   estimated and keep 36.2 ps. Ten used spares are SLVT gates meant for colour conversion, reuse and
   candidate fixes. The branch routing accepts shorts between a net and its own branch, which a
@@ -128,21 +148,23 @@ The test command that CI runs is
 
     make ci
 
-It builds release 1.0's flow at full size through detailed routing and the ECO stage, checks the
-routed reports against `signoff/pending`, proves the routed netlist equal to the RTL, runs
-`signoff run --early` on the placed design, the floorplan, clock, reset and scan checks, builds
-the views and checks the abstract and the hand-off SDC (functional at SS and FF, shift at SS), and
-runs the bad input of each of these, of the instance pitch, of the worst-paths list and of the scan
-check by clock domain, and the C model's checks. It then builds the frame statistics ECO through
-detailed routing on that database, proves its netlist equal to the patched RTL, runs the scan
-check and its bad inputs on it, and holds the `[frozen]` exceptions to the build. It then builds
-release 1.2's spare stage through detailed routing on the frame statistics layout, runs the spare
-check and the scan check with their bad inputs on it, and holds its `[frozen]` exceptions to the
-build. It then builds release 1.3's stall stage on the spare layout, compares its GDS with release
-1.2's layer by layer with the mask check's bad input, runs the spare and scan checks on it, holds
-its generated sign-off parts and the integration guide's table of spares left to the build, and
-proves the stall flag's two equivalent hand mutants, each with its bad input. Last come `signoff run --only
-lock,design,bench,coverage,mutants` for the four configurations. The whole
+It routes release 1.0 (8 threads) and the 1.6335 GHz grade (6 threads) side by side, each at full
+size in its own build folder, and beside them runs `signoff run --only
+lock,design,bench,coverage,mutants` for the five configurations. Release 1.0's part builds the
+flow through detailed routing and the ECO stage, checks the routed reports against
+`signoff/pending`, proves the routed netlist equal to the RTL, runs `signoff run --early` on the
+placed design, the floorplan, clock, reset and scan checks, builds the views and checks the
+abstract and the hand-off SDC (functional at SS and FF, shift at SS), and runs the bad input of
+each of these, of the instance pitch, of the worst-paths list and of the scan check by clock
+domain, and the C model's checks. It then builds the frame statistics ECO, release 1.2's spare
+stage and release 1.3's stall stage through detailed routing on that database, with their
+equivalence, scan, spare and mask checks, their generated sign-off parts and the table of spares
+left, and the stall flag's mutant proofs, each with its bad input. The grade's part builds its
+flow through detailed routing and the ECO, checks its routed reports against `signoff/pending`,
+runs `signoff run --early` on its placed design, proves its last netlist equal to its patched RTL
+and runs the floorplan check. From a clean clone of fd81e84 with an empty HOME, `.ci/run` took 25
+minutes 2 seconds (run 028). The grade's spare stage, views and own checks run in `make signoff`
+only. The whole
 sign-off is `make signoff`, which CI does not run for its length.
 
 | Command | Builds |
@@ -152,7 +174,13 @@ sign-off is `make signoff`, which CI does not run for its length.
 | `make frame-stats` | release 1.1: the patched copy, its synthesis and the ECO stage on release 1.0's database (`FRAME_STATS_TARGETS="views"` for its views) |
 | `make spares` | release 1.2: the spare stage on release 1.1's database (`SPARES_TARGETS="views"` for its views and spare listing) |
 | `make stall` | release 1.3: the patched copy, its synthesis and the stall stage on release 1.2's database (`STALL_TARGETS="views"` for its views and listings, `"stall-slack"` for the slack of the fix's nets) |
-| `make signoff` | everything from a clean checkout, the four sign-offs and the project's own checks on the four layouts |
+| `make fast` | the 1.6335 GHz grade: the patched copy, its synthesis at 612.2 ps and its flow to the ECO in `build/fast` |
+| `make fast-spares` | the grade's spare stage in `build/fast/spares`, with its checks |
+| `make fast-signoff` | the grade alone: flow, spare stage, views, `signoff/tce_fast.toml` and the project's checks |
+| `make fast-survey` | release 1.3's final database timed at 612.2 ps, by unit, group and cause |
+| `make fast-bench-release-period` | the locked testbench on the grade's RTL at 673.4 ps |
+| `make fast-slack-release-period` | the grade's final layout under release 1.3's constraints |
+| `make signoff` | everything from a clean checkout, the five sign-offs and the project's own checks on the five layouts |
 | `make stall-mutant-proof` | the k-induction proofs that the stall flag's two surviving hand mutants are equivalent, and a trace for the bad one (SymbiYosys) |
 | `make stall-spares-left` | the table of spares left by function and region, compared with the integration guide's |
 | `make bench-bad` | every bad input of every release's testbench, each of which must fail as it must (not in CI) |
@@ -167,7 +195,10 @@ testbench changes are patches in `eco/frame_stats/` that make applies to a copy 
 release 1.2 changes no RTL; its plan, placement and routing are in `eco/spares/`, and its build is
 `build/spares`. Release 1.3's RTL and testbench changes are patches in `eco/stall/`, applied after
 release 1.1's to a copy under `build/stall/src`, and its plan, reconnection and routing are in
-`eco/stall/`.
+`eco/stall/`. The 1.6335 GHz grade's sources are in `grade/fast/`: its constraints,
+which set the 612.2 ps period with release 1.3's absolute port budgets, its settings, which the
+flow reads after `flow/settings.tcl`, its make file, its spare stage and its survey. It has no
+RTL patch of its own and applies release 1.3's patches to a copy under `build/fast/src`.
 
 The project needs the machine's `signoff` command, which is its sign-off (only SIGNOFF PASS is
 signed off), the ASAP7 kit and OpenROAD flow scripts under `$FLOW_HOME`, and the tools named in
