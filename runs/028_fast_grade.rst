@@ -50,8 +50,9 @@ The views check failed on one arc of the functional SS view::
 The path runs from the APB reset synchronizer through an OAI21xp5, the INVx4 that drives the APB
 reset fan-out (31.9 fF) and a NOR2xp33 to the port. Flat timing gives the OAI21xp5's output a
 slew of 83.6 ps, the worst over all its inputs, where the view's timer keeps 45.1 ps from the
-path's own input, and the two gates after it run 13 ps longer. Release 1.3 has the same path with
-a 25.6 fF fan-out and passed. The item is listed in ``signoff/pending`` and not yet fixed.
+path's own input, and the two gates after it run 13 ps longer. The slow input is ``scan_mode``'s
+port buffer, with a slew of 199 ps (run 030). Release 1.3 has the same path with a 25.6 fF
+fan-out and passed. The item is listed in ``signoff/pending``; run 030 tried a fix.
 
 The worst-paths check compared with a list that the grade never builds and failed to run; the
 grade now lists its ten worst paths alone (056480a), and on this build::

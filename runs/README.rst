@@ -363,6 +363,17 @@ markers in the flow's rows and the kit's deck in sign-off's rows.
      - 0 router, 0 deck
      - 10,782 um2 of cells, 74.0%
      - 74,976 placed, 1,479 spares, 12.1% SLVT
+   * - `030 <030_fast_port_buffers.rst>`_, grade: BUFx4 port buffers against the open views arc (not taken)
+     - as 024
+     - 8e0be0f with one setting more
+     - spare stage; views check at SS
+     - +8.2 (flow, before spares), -4.0 after spares (``hist_tready``)
+     - -4.0
+     - +5.5
+     - -
+     - 0 router
+     - 73% before spares
+     - views arc +2.10 ps
 
 ``placed.png`` (``make picture``) is the placement of run 013, and ``routed.png`` (``make
 routed-picture``) the routed layout of release 1.1 (run 017): RAM rows on the north edge with their

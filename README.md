@@ -101,8 +101,10 @@ Open, not judged or only estimated:
 
 - The grade's functional SS view gives the delay from `apb_pclk` to `apb_pready` 12.94 ps shorter
   than flat timing, over the 10 ps limit (`signoff/pending`, run 028). Flat timing carries the
-  worst input slew of an OAI21xp5 on the APB reset fan-out into the path, where the view's timer
-  keeps the path's own. One look, no fix yet, so the grade is not signed off.
+  199 ps slew of `scan_mode`'s port buffer, at an off-path input of an OAI21xp5 on the APB reset
+  fan-out, into the path, where the view's timer keeps the path's own. BUFx4 port buffers closed
+  the arc (+2.10 ps) but left `hist_tready` at -4.0 ps after the spare stage (run 030), so the
+  grade is not signed off.
 - The grade's flow takes each figure on the whole design: the Vt recovery sends cells back one at a
   time against their own paths and can lose up to 1 ps on another path through a changed input
   load; the useful skew moves one named group, and 42 hold checks it breaks are padded; a spare
