@@ -164,8 +164,8 @@ equivalence, scan, spare and mask checks, their generated sign-off parts and the
 left, and the stall flag's mutant proofs, each with its bad input. The grade's part builds its
 flow through detailed routing and the ECO, checks its routed reports against `signoff/pending`,
 runs `signoff run --early` on its placed design, proves its last netlist equal to its patched RTL
-and runs the floorplan check. From a clean clone of fd81e84 with an empty HOME, `.ci/run` took 25
-minutes 2 seconds (run 028). The grade's spare stage, views and own checks run in `make signoff`
+and runs the floorplan check. From clean clones with an empty HOME, `.ci/run` took 25 minutes 2
+seconds on fd81e84 and 22 minutes 56 seconds on 8e0be0f, each beside another run (run 029). The grade's spare stage, views and own checks run in `make signoff`
 only. The whole
 sign-off is `make signoff`, which CI does not run for its length.
 
