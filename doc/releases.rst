@@ -46,7 +46,8 @@ with every clone. Each release's run has a record in ``runs/``.
        and chain listings gain the used spares.
    * - 1.4
      - not yet released
-     - run 028 (development build), run 029 (``make signoff`` from a clean checkout of 54821ca)
+     - run 029 (``make signoff`` from a clean checkout of 54821ca: SIGNOFF PASS with and without
+       ``--release``, one project check open); run 028 was the development build
      - The 1.6335 GHz speed grade: release 1.3's function in a layout of its own in release 1.0's
        outline, with release 1.3's pins (``grade/fast``, ``build/fast``), signed off with
        ``signoff/tce_fast.toml``. The sign-off command passes, but one project check is open: in the

@@ -363,6 +363,17 @@ markers in the flow's rows and the kit's deck in sign-off's rows.
      - 0 router, 0 deck
      - 10,782 um2 of cells, 74.0%
      - 74,976 placed, 1,479 spares, 12.1% SLVT
+   * - `029 <029_release_run.rst>`_, make signoff of releases 1.0 to 1.3 and the grade from an empty build, then --release on the grade and release 1.3
+     - as released; grade as 024
+     - 54821ca
+     - sign-off of five configurations: all SIGNOFF PASS; grade's views check open
+     - grade +10.8, release 1.3 +11.7
+     - 0
+     - grade +4.6 (FF), release 1.3 +3.1 (FF)
+     - -
+     - 0 router, 0 deck
+     - grade 74.0%
+     - grade 74,976 placed
    * - `030 <030_fast_port_buffers.rst>`_, grade: BUFx4 port buffers against the open views arc (not taken)
      - as 024
      - 8e0be0f with one setting more

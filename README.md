@@ -27,7 +27,9 @@ Its sign-off gives SIGNOFF PASS (run 028), but the project's views check fails o
 functional SS view, the delay from `apb_pclk` to `apb_pready`, which is 12.94 ps shorter than flat
 timing against a limit of 10 ps. That item stands in `signoff/pending`, so the grade is not signed
 off and is not yet a release. `make signoff` builds and signs off releases 1.0 to 1.3 and then the
-grade; its run from a clean checkout is run 029. The releases, their commits and runs are listed
+grade. From a clean checkout of 54821ca (run 029) it gave SIGNOFF PASS for all five
+configurations and every project check passed but that one, and `signoff run --release` passed on
+the grade. Releases 1.0 to 1.3 came out byte for byte as before. The releases, their commits and runs are listed
 in `doc/releases.rst`.
 
 ## Targets and results
@@ -111,8 +113,8 @@ Open, not judged or only estimated:
   flop's clock join reaches 57 um in the grade (26 um in release 1.2). The survey's gains per step
   are shares of reported delays, not timed netlists, and its port slacks depend on the register
   that the budgets count from.
-- `make signoff` from a clean checkout (run 029) covers the five configurations; `--release` on each
-  is recorded there as far as it ran.
+- `signoff run --release` ran in run 029 on the grade and on release 1.3 only. Releases 1.0 to 1.2
+  were not run again with it: their layouts are byte for byte those of run 021, where it passed.
 - The stall fix's tap estimates are lumped loads. The two reset taps lost 11 ps more than
   estimated and keep 36.2 ps. Ten used spares are SLVT gates meant for colour conversion, reuse and
   candidate fixes. The branch routing accepts shorts between a net and its own branch, which a
