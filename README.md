@@ -34,7 +34,8 @@ in `doc/releases.rst`.
 
 ## Targets and results
 
-The 1.6335 GHz grade (run 028 on fd81e84, the development build of the grade) beside release 1.3
+The 1.6335 GHz grade (run 028 on fd81e84, the development build of the grade, whose sign-off
+figures run 029 on 54821ca repeated exactly from a clean checkout) beside release 1.3
 (run 021 on df76d5c), at SS 0.63 V 100 C unless named. Releases 1.0 to 1.2 are in
 runs/017_release_1_1.rst, runs/019_release_1_2.rst and runs/021_release_1_3.rst. The RAMs have
 typical-only views, so figures on paths through them, power and IR drop are estimates.
