@@ -167,7 +167,7 @@ $(BUILD)/route/routed.def: $(BUILD)/route/inputs.sum
 eco: $(BUILD)/eco/final.def
 
 ifeq ($(RELEASE_BUILD)$(SPARES_START)$(STALL_START),)
-$(BUILD)/eco/inputs.sum: $(BUILD)/route/routed.def flow/eco.tcl flow/route_report.tcl $(FLOW_CONFIG) $(SDC_ALL) $(wildcard tools/hooks/*.tcl) flow/ports.tcl flow/reroute.tcl flow/vt_recovery.tcl flow/spare_room.tcl FORCE
+$(BUILD)/eco/inputs.sum: $(BUILD)/route/routed.def flow/eco.tcl flow/route_report.tcl $(FLOW_CONFIG) $(SDC_ALL) $(wildcard tools/hooks/*.tcl) flow/ports.tcl flow/reroute.tcl flow/vt_recovery.tcl flow/spare_room.tcl flow/held_ports.tcl FORCE
 	$(stamp)
 
 $(BUILD)/eco/final.def: $(BUILD)/eco/inputs.sum

@@ -65,6 +65,24 @@ if {[buffer_bare_ports $port_buffer_cell]} {
     global_connect
 }
 
+# Buffers of ports that the functional constraints hold constant, sized where the settings ask
+if {[llength $held_port_slew]} {
+    source [file join [file dirname [info script]] held_ports.tcl]
+    remove_fillers
+    global_route -start_incremental
+    if {[drive_held_ports $held_port_slew $::env(FLOW_SDC)]} {
+        detailed_placement
+        global_route -end_incremental
+        detailed_route -output_drc $out_dir/route_drc.rpt -or_seed 0 -verbose 1
+        flow_hook after_detailed_route
+    } else {
+        global_route -end_incremental
+    }
+    filler_placement $filler_cells
+    global_connect
+    check_placement -verbose
+}
+
 # Router violations left: the nets in them are routed again
 set drc_report [file join [file dirname $::env(FLOW_STAGE_IN)] route_drc.rpt]
 if {[file exists $out_dir/route_drc.rpt]} { set drc_report $out_dir/route_drc.rpt }

@@ -53,6 +53,9 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 # Placement
 set place_density 0.70
 set port_buffer_cell BUFx2_ASAP7_75t_L
+# Ports held constant in functional mode whose buffer the ECO sizes, each with the slew in ps that
+# the buffer's slowest load may see (flow/held_ports.tcl), or none
+set held_port_slew {}
 # Stages whose repairs may change a cell's Vt; elsewhere each cell keeps the Vt that synthesis chose
 set vt_swap_stages {}
 # Setup slack that each repair aims for

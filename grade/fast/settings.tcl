@@ -26,3 +26,10 @@ set useful_skew_groups {u_search.u_cand.palettes* 20.0}
 # later: run 025's tree stage left 30.8% of the cells SLVT. The ECO first sends back to LVT each
 # SLVT cell whose paths keep 10 ps, which took that run's final layout to 15.9%.
 set vt_recovery_margin 10.0
+
+# Ports held constant in functional mode
+# scan_mode's port buffer, a BUFx2, drove 20 loads over 164 um with a slowest edge of 213 ps in run
+# 028. Flat timing carried its 199 ps at an off-path input of the APB reset fan-out's OAI21 on to
+# apb_pready, 12.9 ps beyond the functional SS view, whose timer keeps the path's own edge. At
+# 100 ps the ECO sizes it to a BUFx8, and scan_en's buffer (82 ps) stays as it is.
+set held_port_slew {scan_mode 100.0 scan_en 100.0}
