@@ -467,8 +467,10 @@ run.
      - The target is the margin on the flow's SPEF (55.3 ps in the survey),
        with sign-off's extraction as the cross-check (49.5 ps).
      - CI's routed slack check on the grade (``check-reports``, which now
-       also fails on a summary slack of -0.0), ``make check-views`` and
-       ``make worst-paths`` at 612.2 ps.
+       also fails on a summary slack of -0.0; +6.9 ps on the flow's ECO and
+       +6.0 ps after the spare stage), ``make check-views`` (every arc of
+       the six views within 3.1 ps of flat timing, run 031) and ``make
+       worst-paths`` at 612.2 ps (worst 6.0 ps).
 
 The same reading found that the tag is opaque and that no rule bounds the
 length of a frame, so the frame statistics counts saturate at all ones

@@ -462,7 +462,7 @@ release 1.3's, so the macro's own share of each port path is 61.2 ps smaller.
 The spare listing of the grade has 1,479 spares in 157 clusters, with the
 same kinds as release 1.2.
 
-.. table:: Clock latency in the grade's Liberty views (ps) at 0 ps input transition, run 028 (commit fd81e84)
+.. table:: Clock latency in the grade's Liberty views (ps) at 0 ps input transition, run 028 (commit fd81e84), the same to 0.1 ps in run 031 (commit 7d0bf6e)
 
    ============  ======  ===============  ===============
    Clock         Corner  Rise, min / max  Fall, min / max
@@ -478,11 +478,11 @@ same kinds as release 1.2.
 The latest ``clk`` arrival is about 2.6 ps later than release 1.3's at SS,
 because the candidate unit's palette registers take their clock one buffer
 later (useful skew), and the mean arrival is 290.5 ps against 288.8 ps. On
-run 028 ``make check-views`` passed in both modes at TT and FF and in shift
-mode at SS. In the functional SS view the delay from ``apb_pclk`` to
-``apb_pready`` is 12.94 ps shorter than flat timing, over the 10 ps limit, an
-open item in ``signoff/pending``. That arc has 4.65 ns of slack. Every other
-arc agrees within 3.1 ps, and the latencies within 0.1 ps.
+run 031, whose layout differs from run 028's in ``scan_mode``'s port buffer
+alone, ``make check-views`` passed at SS, TT and FF in both modes: every port
+arc agrees with flat timing within 3.1 ps (the arc from ``apb_pclk`` to
+``apb_pready`` within 2.03 ps at SS, against 12.94 ps on run 028 with a BUFx2
+there), and the latencies within 0.25 ps.
 
 At 612.2 ps the ratio of ``clk`` to ``apb_pclk`` is 8.2. The testbench runs
 at both periods on the grade's RTL, and a settings copy at the frame barrier

@@ -1008,7 +1008,7 @@ Closing the grade
 
 The survey's plan was taken in its order of cost, and each step was judged on
 a whole layout (runs 024 to 026). The flow's settings for the grade
-(``grade/fast/settings.tcl``) differ from the release's in four places.
+(``grade/fast/settings.tcl``) differ from the release's in five places.
 
 Repairs may change a cell's Vt from the clock tree stage on. Swaps at
 placement, where the clocks are still ideal, took the SLVT share from 13% to
@@ -1029,6 +1029,16 @@ repair.
 
 Every repair aims for 8 ps of setup, the ECO's routed repair included, to
 leave room for the next stage's wires.
+
+The ECO sizes the buffers of the two ports that the functional constraints
+hold, ``scan_mode`` and ``scan_en``, so that no load of theirs sees an edge
+slower than 100 ps (``flow/held_ports.tcl``). No repair looks at a net held
+by case analysis, yet flat timing carries its edge through the gates that it
+reaches. In run 028 ``scan_mode``'s BUFx2 gave 199 ps at an off-path input of
+the APB reset fan-out, and the functional SS view's arc from ``apb_pclk`` to
+``apb_pready`` came out 12.94 ps shorter than flat timing, over the views'
+10 ps limit. As a BUFx8 (run 031) the arc is within 2.03 ps, and no other cell
+of the layout changed.
 
 ============================  ========  ========  ========  ========  ========
 Figure                        Run 024   Run 025   Run 026   Run 028   Limit

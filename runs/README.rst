@@ -385,6 +385,17 @@ markers in the flow's rows and the kit's deck in sign-off's rows.
      - 0 router
      - 73% before spares
      - views arc +2.10 ps
+   * - `031 <031_fast_held_ports.rst>`_, grade: the ECO sizes the buffers of ports held constant (``scan_mode`` to a BUFx8)
+     - as 024
+     - 7d0bf6e
+     - sign-off PASS; every project check passes
+     - +10.8 (sign-off), +6.0 (flow)
+     - 0
+     - +4.6 (FF)
+     - -
+     - 0 router, 0 deck
+     - 10,782 um2 of cells, 74.0%
+     - 74,976 placed, 1,479 spares, 12.1% SLVT; views arc +2.03 ps
 
 ``placed.png`` (``make picture``) is the placement of run 013, and ``routed.png`` (``make
 routed-picture``) the routed layout of release 1.1 (run 017): RAM rows on the north edge with their
