@@ -455,9 +455,9 @@ run.
        side, each in its own build folder, with the bench runs of the five
        configurations beside them.
      - The CI time measured from clean clones with an empty HOME, 25 minutes
-       at fd81e84 and 23 minutes at 8e0be0f, each beside another run on the
-       machine (run 029), and the README's list of where each stage is
-       checked.
+       at fd81e84 and 23 minutes at 8e0be0f (run 029), and 29 minutes 43
+       seconds at 1b01e7d (run 032), each beside another run on the machine,
+       and the README's list of where each stage is checked.
    * - DR-34
      - The margin target was set on sign-off's extraction. Closing about
        50 ps by it ends near +0.3 ps there and about -5.4 ps on the flow's

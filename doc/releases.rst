@@ -45,15 +45,15 @@ with every clone. Each release's run has a record in ``runs/``.
        signoff`` signs off 1.0, 1.1, 1.2 and 1.3 in turn. The mask check is new, and the spare
        and chain listings gain the used spares.
    * - 1.4
-     - not yet released
-     - run 029 (``make signoff`` from a clean checkout of 54821ca: SIGNOFF PASS with and without
-       ``--release``, one project check open); run 028 was the development build
+     - afc555e
+     - run 032 (run 031 built the same layout on a development build; run 029 on 54821ca,
+       whose layout differed in one buffer, passed both sign-offs with the views check open)
      - The 1.6335 GHz speed grade: release 1.3's function in a layout of its own in release 1.0's
        outline, with release 1.3's pins (``grade/fast``, ``build/fast``), signed off with
-       ``signoff/tce_fast.toml``. The sign-off command passes, but one project check is open: in the
-       functional SS view the arc from ``apb_pclk`` to ``apb_pready`` differs from flat timing by
-       12.94 ps, over the 10 ps limit (``signoff/pending``). The grade is a release once that
-       closes. ``make signoff`` signs off 1.0, 1.1, 1.2, 1.3 and then the grade.
+       ``signoff/tce_fast.toml``. The ECO sizes the buffers of ports held constant in functional
+       mode where the settings ask, which the grade's views needed. Releases 1.0 to 1.3 build as
+       before, and ``make signoff`` signs off 1.0, 1.1, 1.2, 1.3 and then the grade. The abstract
+       drop-in comparison is new.
 
 To build a release, check out its commit into an empty folder and run ``make signoff``. Release
 1.3's build folder holds the four layouts: ``build/flow`` is release 1.0's, ``build/frame_stats``

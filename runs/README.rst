@@ -396,6 +396,17 @@ markers in the flow's rows and the kit's deck in sign-off's rows.
      - 0 router, 0 deck
      - 10,782 um2 of cells, 74.0%
      - 74,976 placed, 1,479 spares, 12.1% SLVT; views arc +2.03 ps
+   * - `032 <032_release_1_4.rst>`_, release 1.4: make signoff of releases 1.0 to 1.3 and the grade from an empty build, then --release on each
+     - as released; grade as 024
+     - afc555e
+     - sign-off of five configurations: all SIGNOFF PASS, every project check passes
+     - grade +10.8, release 1.3 +11.7
+     - 0
+     - grade +4.6 (FF), release 1.3 +3.1 (FF)
+     - -
+     - 0 router, 0 deck
+     - grade 74.0%
+     - grade 74,976 placed
 
 ``placed.png`` (``make picture``) is the placement of run 013, and ``routed.png`` (``make
 routed-picture``) the routed layout of release 1.1 (run 017): RAM rows on the north edge with their

@@ -15,27 +15,24 @@ took a waiting beat late in a frame (`FRAME_SEARCHED` bit 21), with only metal a
 speed grade (release 1.4) runs the same function at 1.6335 GHz in the same outline, with the same
 pins, from a layout of its own.
 
-![Layout of the 1.6335 GHz grade, drawn by `make fast-signoff` from run 028's spare build (commit fd81e84): RAM rows on the north edge, pin bands west and east, scan and APB pins south; spare clusters circled, full in white, channel in yellow, SLVT in magenta](runs/fast.png)
+![Layout of the 1.6335 GHz grade, drawn by `make signoff` from run 032's spare build of the grade (commit afc555e): RAM rows on the north edge, pin bands west and east, scan and APB pins south; spare clusters circled, full in white, channel in yellow, SLVT in magenta](runs/fast.png)
 
-**Status: release 1.3 signed off; the 1.6335 GHz grade (release 1.4) passes sign-off with one
-project check open.** Release 1.3 is commit df76d5c (run 021): release 1.2 with the ingress stall
+**Status: release 1.4, the 1.6335 GHz grade, signed off beside release 1.3.** Release 1.4 is
+commit afc555e (run 032). Release 1.3 is commit df76d5c (run 021): release 1.2 with the ingress stall
 flag built from 25 of its spares, with only the M2 to M7 and V1 to V6 masks new. Release 1.2 is
 commit aab34bb (run 019), release 1.1 commit f7228dc (run 017) and release 1.0 commit 2190076
 (run 014). The grade synthesizes release 1.3's patched RTL at 612.2 ps and lays it out anew in
 release 1.0's outline, with release 1.3's pins (`make fast`, `build/fast`, `signoff/tce_fast.toml`).
-Its sign-off gives SIGNOFF PASS (run 028), but the project's views check fails on one arc of its
-functional SS view, the delay from `apb_pclk` to `apb_pready`, which is 12.94 ps shorter than flat
-timing against a limit of 10 ps. That item stands in `signoff/pending`, so the grade is not signed
-off and is not yet a release. `make signoff` builds and signs off releases 1.0 to 1.3 and then the
-grade. From a clean checkout of 54821ca (run 029) it gave SIGNOFF PASS for all five
-configurations and every project check passed but that one, and `signoff run --release` passed on
-the grade. Releases 1.0 to 1.3 came out byte for byte as before. The releases, their commits and runs are listed
-in `doc/releases.rst`.
+`make signoff` builds and signs off releases 1.0 to 1.3 and then the grade. From a clean checkout
+of afc555e (run 032) it gave SIGNOFF PASS for all five configurations with every project check
+passing, `signoff run --release` passed on the same build for each of them, and
+`signoff/pending` is empty. Releases 1.0 to 1.3 came out byte for byte as before. The releases,
+their commits and runs are listed in `doc/releases.rst`.
 
 ## Targets and results
 
-The 1.6335 GHz grade (run 028 on fd81e84, the development build of the grade, whose sign-off
-figures run 029 on 54821ca repeated exactly from a clean checkout) beside release 1.3
+The 1.6335 GHz grade (run 032 on afc555e, from a clean checkout; its layout is run 028's with
+one buffer resized, run 031, and every sign-off figure is run 028's) beside release 1.3
 (run 021 on df76d5c), at SS 0.63 V 100 C unless named. Releases 1.0 to 1.2 are in
 runs/017_release_1_1.rst, runs/019_release_1_2.rst and runs/021_release_1_3.rst. The RAMs have
 typical-only views, so figures on paths through them, power and IR drop are estimates.
@@ -57,7 +54,7 @@ typical-only views, so figures on paths through them, power and IR drop are esti
 | Size and utilization | about 80,000 placed instances; <= 75% | 74,976 placed cells and 11 RAMs, 74.0% | 72,953, 73.7% | sign-off `placement`, `make check-floorplan` |
 | Spares: every start register within 20 um of a full or channel cluster | 20 um | 19.23 um furthest, 1,479 spares in 157 clusters | 19.83 um, 1,544 (25 used) | `make check-spares` |
 | Routing, DRC, LVS | clean | 0 router markers, DRC 0, LVS pass | same | sign-off `routing`, `drc`, `lvs` |
-| Timing views against flat timing | within 10 ps | open: `apb_pready` from `apb_pclk` 12.94 ps in the functional SS view; the other five views pass | pass | `make check-views` |
+| Timing views against flat timing | within 10 ps | every arc of the six views within 3.1 ps (`apb_pready` from `apb_pclk` 2.03 ps at SS) | pass | `make check-views` |
 | Hand-off SDC | loads with the views alone | 7 of 7 checks in each of six files | same | `make check-handoff-sdc` |
 | Function | bit-exact with the C model | 12 of 12 runs on RTL, synthesized and final netlists at 612.2 ps; 12 of 12 on RTL at 673.4 ps | 12 of 12 | sign-off `bench`, `gatesim`, `equiv`, `rtl`, `make fast-bench-release-period` |
 | Coverage and mutants | 90%; 26 of 30 and 14 of 20 | lines 100%, branches 99.4%; all mutants caught | same | sign-off `coverage`, `mutants` |
@@ -73,9 +70,9 @@ The placed size is below the 80,000 instances of the plan: fixing the hold buffe
 
 ## Closed and open
 
-Closed: every check of the sign-off command for the four configurations, with and without
-`--release`, `[frozen]` and the goals of the three later releases included, and every project check
-on the four layouts: floorplan, clock, reset in four states, scan shift with each chain on its own
+Closed: every check of the sign-off command for the five configurations, with and without
+`--release`, `[frozen]` and the goals of the four later releases included, and every project check
+on the five layouts: floorplan, clock, reset in four states, scan shift with each chain on its own
 clock and every flop on a chain but the unused spares, views against flat timing, hand-off SDC,
 abstract, instance pitch, the targets check, the ten worst paths, the spare check and the mask
 check, each seen to fail on its kept bad input, and the saturation run of the frame statistics
@@ -92,30 +89,30 @@ mutants of the stall flag that the bench did not catch are proved equivalent by 
 function and region is held to the build in CI. The bench's core-reset sweep across a statistics
 read now reaches every `clk` interval of every `apb_pclk` slot (run 022).
 
-Closed for the 1.6335 GHz grade (runs 023 to 028): the survey of release 1.3 at 612.2 ps (55.3 ps
+Closed for the 1.6335 GHz grade (runs 023 to 032): the survey of release 1.3 at 612.2 ps (55.3 ps
 to find on the flow's SPEF), a layout that meets setup and hold at every corner in both modes by
 sign-off's extraction and the flow's SPEF, with 12.1% SLVT and 74.0% utilization, every check of
 the sign-off command on the development build (SIGNOFF PASS, run 028), the locked bench bit-exact
 on the grade's RTL and netlists at 612.2 ps and on its RTL at 673.4 ps, the spare stage of release
 1.2 with its checks and bad inputs, the abstract held pin for pin to release 1.3's with a bad
-input, and every project check but the views on the grade's layout. No RTL change was needed.
+input, and every project check on the grade's layout, the views within 3.1 ps of flat timing once
+the ECO sized `scan_mode`'s port buffer (run 031). No RTL change was needed.
 
 Open, not judged or only estimated:
 
-- The grade's functional SS view gives the delay from `apb_pclk` to `apb_pready` 12.94 ps shorter
-  than flat timing, over the 10 ps limit (`signoff/pending`, run 028). Flat timing carries the
-  199 ps slew of `scan_mode`'s port buffer, at an off-path input of an OAI21xp5 on the APB reset
-  fan-out, into the path, where the view's timer keeps the path's own. BUFx4 port buffers closed
-  the arc (+2.10 ps) but left `hist_tready` at -4.0 ps after the spare stage (run 030), so the
-  grade is not signed off.
+- The views check compares port arcs with flat timing, which carries the slowest edge at any input
+  of a gate into the path. A net that the functional constraints hold constant is repaired by no
+  timing step; the ECO sizes the buffers of the two held ports (`scan_mode`, `scan_en`) to a
+  100 ps edge at their loads, but nets held inside the design are not looked at.
+- The output budgets count from the register nearest the mean clock arrival, which a later stage
+  can move: in run 030 the spare stage moved it and `hist_tready` lost 25 ps. The grade's port
+  outputs keep 40 ps and more of setup at SS by sign-off (run 032), but no step holds that margin.
 - The grade's flow takes each figure on the whole design: the Vt recovery sends cells back one at a
   time against their own paths and can lose up to 1 ps on another path through a changed input
   load; the useful skew moves one named group, and 42 hold checks it breaks are padded; a spare
   flop's clock join reaches 57 um in the grade (26 um in release 1.2). The survey's gains per step
   are shares of reported delays, not timed netlists, and its port slacks depend on the register
   that the budgets count from.
-- `signoff run --release` ran in run 029 on the grade and on release 1.3 only. Releases 1.0 to 1.2
-  were not run again with it: their layouts are byte for byte those of run 021, where it passed.
 - The stall fix's tap estimates are lumped loads. The two reset taps lost 11 ps more than
   estimated and keep 36.2 ps. Ten used spares are SLVT gates meant for colour conversion, reuse and
   candidate fixes. The branch routing accepts shorts between a net and its own branch, which a
@@ -137,7 +134,7 @@ Open, not judged or only estimated:
   the SLVT grid over three large units. A spare flop's clock join reaches up to
   26 um, which made one gated leaf of search lane 0 4.9 ps later at SS (run 019).
 - The bench's bad inputs (`make bench-bad`, 77 minutes over three releases) are run by hand, not
-  in CI or by `make signoff`; the closing-cycle assertion is in the bench alone, not in
+  in CI or by `make signoff`, and were not run on the grade's RTL; the closing-cycle assertion is in the bench alone, not in
   sign-off's runs of it.
 - The ECO of release 1.1 finds changed registers by simulated words and by a list of the registers
   that the patch changes; only the equivalence check of the result proves the selection.
@@ -168,7 +165,8 @@ left, and the stall flag's mutant proofs, each with its bad input. The grade's p
 flow through detailed routing and the ECO, checks its routed reports against `signoff/pending`,
 runs `signoff run --early` on its placed design, proves its last netlist equal to its patched RTL
 and runs the floorplan check. From clean clones with an empty HOME, `.ci/run` took 25 minutes 2
-seconds on fd81e84 and 22 minutes 56 seconds on 8e0be0f, each beside another run (run 029). The grade's spare stage, views and own checks run in `make signoff`
+seconds on fd81e84 and 22 minutes 56 seconds on 8e0be0f (run 029), and 29 minutes 43 seconds on
+1b01e7d beside the release run (run 032), each beside another run on the machine. The grade's spare stage, views and own checks run in `make signoff`
 only. The whole
 sign-off is `make signoff`, which CI does not run for its length.
 
