@@ -56,6 +56,9 @@ figures of the grade are run 028's, and the table of release 1.3 against the gra
     ================================  ======  ======  ======
 
 The grade's outputs keep 40.3 ps and more of setup at SS by sign-off (``enc_tvalid``).
+``make fast-slack-release-period`` on this build, after the ``--release`` runs::
+
+    slack_at: clk at 673.4 ps, setup 67.2 ps, TNS 0.0 ps, hold 17.2 ps (tce_func.sdc)
 
 ``signoff run --release``
 -------------------------

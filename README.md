@@ -59,11 +59,13 @@ typical-only views, so figures on paths through them, power and IR drop are esti
 | Function | bit-exact with the C model | 12 of 12 runs on RTL, synthesized and final netlists at 612.2 ps; 12 of 12 on RTL at 673.4 ps | 12 of 12 | sign-off `bench`, `gatesim`, `equiv`, `rtl`, `make fast-bench-release-period` |
 | Coverage and mutants | 90%; 26 of 30 and 14 of 20 | lines 100%, branches 99.4%; all mutants caught | same | sign-off `coverage`, `mutants` |
 
-Power on the workload at TT is 71.33 mW for the grade against 66.05 mW for release 1.3, of which
+From run 032's sign-off reports (afc555e), power on the workload at TT is 71.33 mW for the grade
+against 66.05 mW for release 1.3, of which
 8.54 mW (7.15 mW) is the clock tree, 1.60 mW (1.57 mW) leakage and 32.1 mW the RAMs' stated power.
-The grade's ten worst setup paths on its views have 6.0 ps and more, in the queue window into the
-candidate unit, the reuse refit, the candidate unit and the lanes (runs/028_fast_grade.rst). Under
-release 1.3's 673.4 ps the grade's layout has 67.2 ps of setup.
+The grade's ten worst setup paths on its views have 6.0 ps and more in run 032 (the paths and
+causes are in runs/028_fast_grade.rst, the same paths), in the queue window into the candidate
+unit, the reuse refit, the candidate unit and the lanes. Under release 1.3's 673.4 ps the grade's
+final layout has 67.2 ps of setup (`make fast-slack-release-period` on run 032's build).
 
 The placed size is below the 80,000 instances of the plan: fixing the hold buffers at their cause
 (scan chains ordered by clock tree leaf, run 010) took them from 9,488 to 2,477.
