@@ -30,6 +30,9 @@ $(CHECKS)/cells/cells.v: $(CELL_MODEL_FILES) tools/checks.mk
 SIM_FOUR_STATE = timeout $(CHECK_TIMEOUT) $(SIM_TOOL) sim --timescale 1ns/1ps --seed 1 --threads $(SIM_THREADS)
 NETLIST_MODELS = -nospecify $(abspath $(CHECKS)/cells/cells.v) $(abspath $(RAM_MODELS))
 SIM_NETLIST = $(SIM_FOUR_STATE) $(NETLIST_MODELS)
+# The reset crossing tests, on the RTL folder that TCE_RTL names
+SIM_CROSSING = timeout $(CHECK_TIMEOUT) $(SIM_TOOL) sim --timescale 1ns/1ps --seed 1 --threads 1 --build-threads 1 \
+	--top crossing_tb -F crossing/tb/crossing.f
 
 # Reset check
 # $(1) run name, $(2) sources, $(3) pass or fail: the verdict that the run must give
