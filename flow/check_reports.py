@@ -16,9 +16,10 @@ import sys
 DESIGN = "tce"
 SUMMARY_KEYS = ("setup_wns_ps", "hold_wns_ps", "unconstrained_endpoints", "unrouted_nets", "floating_supply_pins",
                 "illegal_macros", "router_violations", "antenna_violations")
-# The first stages of the reset synchronizers are bounded by set_max_delay alone, which the
-# timer's setup check counts as unconstrained. Sign-off judges these bounds itself.
-BOUNDED_ALONE = re.compile(r"u_(core|apb)_reset\.first_stage\S*/D$")
+# The first stages that sample the reset ports (the two reset synchronizers, and in the grades the
+# APB side's view of the core reset) are bounded by set_max_delay alone, which the timer's setup
+# check counts as unconstrained. Sign-off judges these bounds itself.
+BOUNDED_ALONE = re.compile(r"(u_(core|apb)_reset|u_core_running_sync)\.first_stage\S*/D$")
 NOTHING_MATCHED = re.compile(r"WARNING.*(not found|does nothing)")
 
 

@@ -43,6 +43,8 @@ set taken_back 0
 foreach item [lsort -real -decreasing -index 0 $candidates] {
     lassign $item first_slack inst twin
     if {[drives_clock $inst]} continue
+    # The clock tree's tap buffers are fixed, and their nets aren't always typed as clock nets
+    if {[[[ord::get_db_block] findInst [get_full_name $inst]] isDoNotTouch]} continue
     if {[cell_slack $inst] <= $vt_recovery_margin} continue
     set master [get_lib_cells */[get_property $inst ref_name]]
     replace_cell $inst $twin
