@@ -40,6 +40,8 @@ include eco/stall/masks.mk
 include eco/stall/bench_bad.mk
 include eco/stall/mutants.mk
 include grade/fast/fast.mk
+include grade/std/std.mk
+include crossing/crossing.mk
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
@@ -290,6 +292,34 @@ check-handoff-sdc-bad: $(VIEWS)/tce_func_ss.sdc
 	then echo "check-handoff-sdc-bad: the missing clock and the missing budget fail, as they must"; \
 	else echo "check-handoff-sdc-bad: the check did not fail on both bad inputs for their faults"; exit 1; fi
 
+# Every path from the reset ports ends at a max delay or a clocked check: each mode's constraints on
+# the synthesized netlist, and each hand-off SDC on the views' netlist. Release 1.0's constraints
+# leave rst_n into u_core_running_sync unbounded in functional mode, so these run on the grades.
+.PHONY: check-reset-bounds check-reset-bounds-handoff check-reset-bounds-bad
+RESET_BOUNDS = python3 scripts/check_reset_bounds.py
+
+check-reset-bounds: $(BUILD)/synth/tce.v $(SDC_ALL)
+	@$(RESET_BOUNDS) --netlist $< --libs "$(LIBERTY)" --sdc $(SDC_FUNC) --sdc $(SDC_SHIFT) --out $(CHECKS)/reset_bounds
+
+# One run a corner, with that corner's cells and the files of both modes
+check-reset-bounds-handoff: $(VIEWS)/tce.v $(HANDOFF_SDC)
+	@status=0; $(foreach corner,$(HANDOFF_CORNERS),$(RESET_BOUNDS) --netlist $< \
+	    --libs "$(call liberty_at,$(call kit_corner,$(corner)))" $(foreach mode,$(HANDOFF_MODES),--sdc $(VIEWS)/tce_$(mode)_$(corner).sdc) \
+	    --out $(CHECKS)/reset_bounds_handoff/$(corner); code=$$?; [ $$code -le $$status ] || status=$$code;) exit $$status
+
+# Bad input: release 1.0's netlist under its own constraints, where the check must fail at rst_n into
+# the first stage of u_core_running_sync in functional mode, and there alone.
+RESET_BOUNDS_BAD := $(CHECKS)/reset_bounds_bad
+
+check-reset-bounds-bad: $(RELEASE_FLOW)/synth/tce.v
+	rm -rf $(RESET_BOUNDS_BAD) && mkdir -p $(RESET_BOUNDS_BAD)
+	@$(RESET_BOUNDS) --netlist $< --libs "$(LIBERTY)" --sdc constraints/tce_func.sdc --sdc constraints/tce_shift.sdc \
+	    --out $(RESET_BOUNDS_BAD) > $(RESET_BOUNDS_BAD)/check.log; status=$$?; cat $(RESET_BOUNDS_BAD)/check.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL tce_func rst_n u_regs\.u_core_running_sync\.first_stage\S*/D (data): ' $(RESET_BOUNDS_BAD)/check.log \
+	    && [ $$(grep -c '^FAIL ' $(RESET_BOUNDS_BAD)/check.log) -eq 1 ]; \
+	then echo "check-reset-bounds-bad: rst_n into u_core_running_sync fails in functional mode, as it must"; \
+	else echo "check-reset-bounds-bad: the check ended with $$status on the release's unbounded reset path"; exit 1; fi
+
 # The ten worst setup paths at SS by unit, as a parent's timer sees them with the hand-off views.
 # The list fails when one of them misses setup.
 .PHONY: worst-paths worst-paths-bad
@@ -456,26 +486,25 @@ equiv-routed: $(BUILD)/equiv_routed/pass
 early: $(BUILD)/place/placed.def
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $< --out $(BUILD)/signoff_early
 
-# Continuous integration: release 1.0's flow and the speed grade's, each at full size through
+# Continuous integration: release 1.0's flow and the 1.485 GHz grade's, each at full size through
 # routing with its checks, side by side with their pinned thread counts (8 and 6), and beside them
-# the bench of every configuration. The patched copies come first, since more than one of the three
-# reads them.
+# the bench of both grades and of release 1.0. The patched copies come first, since more than one
+# of the three reads them.
 .PHONY: ci-release ci-grade ci-bench
 ci:
 	$(MAKE) $(FRAME_STATS)/design.json $(STALL)/design.json $(FAST)/design.json
+	$(MAKE) std-src
 	$(MAKE) -j 3 --output-sync=recurse ci-release ci-grade ci-bench
 
 ci-release:
 	$(MAKE) -j 1 ci-flow
 
 ci-grade:
-	$(MAKE) -j 1 ci-fast
+	$(MAKE) -j 1 ci-std
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
-	signoff run signoff/tce_frame_stats.toml --only lock,design,bench,coverage,mutants --out $(FRAME_STATS)/signoff_bench
-	signoff run signoff/tce_spares.toml --only lock,design,bench,coverage,mutants --out $(SPARES)/signoff_bench
-	signoff run signoff/tce_stall.toml --only lock,design,bench,coverage,mutants --out $(STALL)/signoff_bench
+	signoff run signoff/tce_std.toml -D build=$(STD) --only lock,design,bench,coverage,mutants --out $(STD)/signoff_bench
 	signoff run signoff/tce_fast.toml -D build=$(FAST) --only lock,design,bench,coverage,mutants --out $(FAST)/signoff_bench
 
 # The hand-off SDC is loaded in the functional mode at SS and FF and in the shift mode at SS.
@@ -483,7 +512,7 @@ ci-flow: eco check-reports check-reports-bad equiv-routed early check-floorplan 
 	check-clock check-clock-bad check-reset check-reset-bad check-scan check-scan-bad check-scan-domain-bad \
 	check-scan-dropped-bad check-scan-spare-used-bad model-check check-lef check-lef-bad check-pitch-bad \
 	check-handoff-sdc-func_ss check-handoff-sdc-func_ff check-handoff-sdc-shift_ss check-handoff-sdc-bad worst-paths-bad check-spares \
-	ci-frame-stats ci-spares ci-stall
+	check-reset-bounds-bad crossing-bench crossing-bench-bad stall-mutant-proof stall-mutant-proof-bad
 
 # The C model's own checks, and the faults they must catch
 model-check:
@@ -492,21 +521,21 @@ model-check:
 # Sign-off: every result from the RTL to GDS and the views, the whole sign-off command, and the
 # project's own checks. All of them run, and the target fails if one does.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-# The release build's sign-off is followed by the frame statistics ECO's, the spare cells' and the stall flag's, each
-# of which makes its own build.
+# The release build's sign-off is followed by the 1.485 GHz grade's and the 1.6335 GHz grade's, each
+# in a make of its own. Releases 1.1 to 1.3 have sign-off targets of their own outside it.
 SIGNOFF_CONFIG ?= signoff/tce.toml
 SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
 SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 OWN_CHECKS ?= check-floorplan check-clock check-reset check-reset-final check-scan check-views check-targets \
 	check-lef check-handoff-sdc worst-paths
-SIGNOFF_NEXT ?= $(FRAME_STATS_MAKE) signoff SIGNOFF_OUT=$(FRAME_STATS)/signoff
+SIGNOFF_NEXT ?= $(MAKE) std-signoff
 OWN_CHECK_JOBS ?= 3
 
 signoff: flow views $(SIGNOFF_NEXT_INPUTS)
 	status=0; signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k -j $(OWN_CHECK_JOBS) $(OWN_CHECKS) || status=1; $(SIGNOFF_NEXT) || status=1; \
-	$(SIGNOFF_LAST) || status=1; $(SIGNOFF_STALL) || status=1; $(SIGNOFF_FAST) || status=1; exit $$status
+	$(SIGNOFF_FAST) || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -30,7 +30,7 @@ reason = "in scan shift scan_mode routes both reset ports past their synchronize
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
-reason = "core reset port, asynchronous; two flops on clk take assertion and release, and two on apb_pclk tell the APB side that the core is in reset"
+reason = "core reset port, asynchronous; two flops on clk take assertion and release, and two on apb_pclk, which no reset clears, tell the APB side that the core is in reset"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -68,6 +68,11 @@ reason = "STATUS request, a level of the four-phase STATUS handshake, into clk"
 scheme = "synchroniser"
 from = ["u_regs.status_ack*"]
 reason = "STATUS acknowledge, the answering level, into apb_pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.status_armed*"]
+reason = "the core's readiness to answer the STATUS handshake, low from a core reset of any length until the core has seen the request low; two flops on apb_pclk, which no reset clears, complete the APB side's view of the core reset"
 
 [[crossing]]
 scheme = "qualified"

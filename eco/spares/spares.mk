@@ -17,12 +17,13 @@ ci-spares: $(FRAME_STATS)/design.json
 	    check-scan check-scan-dropped-bad check-scan-spare-used-bad
 	$(MAKE) spares-except
 
-# The release build's sign-off runs 1.1 and then 1.2, each in a make of its own.
-ifeq ($(RELEASE_BUILD)$(SPARES_START)$(STALL_START),)
-SIGNOFF_LAST ?= $(SPARES_MAKE) signoff SIGNOFF_OUT=$(SPARES)/signoff
-else
-SIGNOFF_LAST := true
-endif
+# Sign-off of releases 1.1 and 1.2, each in a make of its own, outside make signoff
+.PHONY: frame-stats-signoff spares-signoff
+frame-stats-signoff: $(FRAME_STATS)/design.json
+	$(FRAME_STATS_MAKE) signoff SIGNOFF_OUT=$(FRAME_STATS)/signoff
+
+spares-signoff: $(FRAME_STATS)/design.json
+	$(SPARES_MAKE) signoff SIGNOFF_OUT=$(SPARES)/signoff
 
 # The [frozen] exceptions follow the stage's plan and routed nets. make spares-except writes them
 # beside the build and fails when they differ from the committed file, which is then replaced by hand.

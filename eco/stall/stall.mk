@@ -42,12 +42,10 @@ ci-stall: $(STALL)/design.json
 	    check-scan-dropped-bad check-scan-spare-used-bad
 	$(MAKE) stall-except stall-spares-left stall-spares-left-bad stall-mutant-proof stall-mutant-proof-bad
 
-# The release build's sign-off ends with release 1.3's, in a make of its own.
-ifeq ($(RELEASE_BUILD)$(SPARES_START)$(STALL_START),)
-SIGNOFF_STALL ?= $(MAKE) stall-src && $(STALL_MAKE) signoff SIGNOFF_OUT=$(STALL)/signoff
-else
-SIGNOFF_STALL := true
-endif
+# Sign-off of release 1.3, in a make of its own, outside make signoff
+.PHONY: stall-signoff
+stall-signoff: $(STALL)/design.json
+	$(STALL_MAKE) signoff SIGNOFF_OUT=$(STALL)/signoff
 
 # The generated parts of release 1.3's sign-off configuration follow the stage's plan. make
 # stall-except writes them beside the build and fails when they differ from the committed files,

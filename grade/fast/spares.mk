@@ -4,9 +4,9 @@
 FAST_SPARES ?= $(FAST)/spares
 FAST_SPARES_START = $(FAST_SPARES)/start
 
-FAST_SPARES_MAKE = $(MAKE) BUILD=$(FAST_SPARES) SPARES_START=$(FAST_SPARES_START) FAST=$(FAST) GRADE=fast CLK_PERIOD_PS=612.2 \
-	RELEASE_BUILD= STALL_START= DESIGN_JSON=$(FAST)/design.json SDC_FUNC=grade/fast/tce_fast_func.sdc \
-	SDC_SHIFT=grade/fast/tce_fast_shift.sdc SYNTH_SDC=grade/fast/tce_fast_func.sdc SDC_ALL="$(FAST_SDC)" \
+FAST_SPARES_MAKE = $(MAKE) BUILD=$(FAST_SPARES) SPARES_START=$(FAST_SPARES_START) FAST=$(FAST) GRADE=$(FAST_GRADE) \
+	CLK_PERIOD_PS=$(FAST_PERIOD_PS) RELEASE_FLOW=$(RELEASE_FLOW) RELEASE_BUILD= STALL_START= DESIGN_JSON=$(FAST)/design.json \
+	SDC_FUNC=$(FAST_SDC_FUNC) SDC_SHIFT=$(FAST_SDC_SHIFT) SYNTH_SDC=$(FAST_SDC_FUNC) SDC_ALL="$(FAST_SDC)" \
 	FLOW_GRADE_SETTINGS=grade/fast/settings.tcl
 FAST_SPARES_TARGETS ?= eco check-reports check-floorplan check-spares check-spares-load-bad check-spares-xor-bad \
 	check-spares-channel-bad check-scan check-scan-dropped-bad check-scan-spare-used-bad
@@ -28,7 +28,7 @@ ifdef GRADE
 ifdef SPARES_START
 # The grade's own sign-off. Its ten worst paths are listed alone: release 1.3's list is at another
 # period, and the grade's flow builds no views before the spare stage.
-SIGNOFF_CONFIG := signoff/tce_fast.toml
+SIGNOFF_CONFIG := signoff/tce_$(GRADE).toml
 WORST_PATHS_AGAINST :=
 
 # Area budget: the floorplan check's ceiling (63% planned, 12 points over it) less the placed cells

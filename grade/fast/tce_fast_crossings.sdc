@@ -5,7 +5,7 @@ set core_period 612.2
 
 # Synchronizer first stages, by the clock that samples them
 set core_sync_first [get_pins {*u_grant_sync.first_stage*/D *u_pending_sync.first_stage*/D *u_status_req_sync.first_stage*/D}]
-set apb_sync_first [get_pins {*u_request_sync.first_stage*/D *u_core_running_sync.first_stage*/D *u_status_ack_sync.first_stage*/D}]
+set apb_sync_first [get_pins {*u_request_sync.first_stage*/D *u_armed_sync.first_stage*/D *u_status_ack_sync.first_stage*/D}]
 
 # Held data, and the levels that qualify it
 # The settings snapshot and the STATUS clear bits are written on apb_pclk and read on clk, the STATUS
@@ -35,9 +35,10 @@ set_max_delay $core_period -ignore_clock_latency -from $core_held -to [get_clock
 set_false_path -hold -from $core_held -to [get_clocks apb_pclk]
 
 # Asynchronous resets
-set reset_first [get_pins {u_core_reset.first_stage*/D u_apb_reset.first_stage*/D}]
-# rst_n and apb_presetn assert and release at any time and meet only the first stage of their
-# synchronizers. One core period bounds them.
+set reset_first [get_pins {u_core_reset.first_stage*/D u_apb_reset.first_stage*/D *u_core_running_sync.first_stage*/D}]
+# rst_n and apb_presetn assert and release at any time. They meet only the first stages of their own
+# synchronizers and, for rst_n, of the APB side's view of the core reset, and one core period bounds
+# them.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n apb_presetn}] -to $reset_first
 # No hold check on the resets: they have no timing against either clock.
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]
