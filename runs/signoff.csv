@@ -27,20 +27,20 @@ tce_fast,bench_reuse_fill_cycles,19
 tce_fast,bench_reuse_latency_cycles,19
 tce_fast,bench_search_cycles_per_block,16
 tce_fast,bench_search_fill_cycles,57
-tce_fast,cell_area_um2,10782.3
+tce_fast,cell_area_um2,10859.2
 tce_fast,core_area_um2,21163.9
 tce_fast,die_area_um2,21836.3
-tce_fast,excepted_endpoints,2509
+tce_fast,excepted_endpoints,2508
 tce_fast,exceptions,17
-tce_fast,hold_slack_ns,0.004615
+tce_fast,hold_slack_ns,0.003823
 tce_fast,max_delays_ns,6.6122
 tce_fast,period_ns,0.6122
-tce_fast,power_mw,71.3329
+tce_fast,power_mw,71.2504
 tce_fast,search_lane_cycles_per_block,128
-tce_fast,setup_slack_ns,0.010796
-tce_fast,synth_cells,64247
-tce_fast,timed_endpoints,62430
-tce_fast,wire_length_um,355602
+tce_fast,setup_slack_ns,0.011248
+tce_fast,synth_cells,63801
+tce_fast,timed_endpoints,62438
+tce_fast,wire_length_um,361271
 tce_frame_stats,bench_frame_barrier_apply_cycles,335
 tce_frame_stats,bench_lanes,8
 tce_frame_stats,bench_reuse_cycles_per_block,8
@@ -104,3 +104,24 @@ tce_stall,setup_slack_ns,0.011652
 tce_stall,synth_cells,65154
 tce_stall,timed_endpoints,62430
 tce_stall,wire_length_um,371845
+tce_std,bench_frame_barrier_apply_cycles,335
+tce_std,bench_lanes,8
+tce_std,bench_reuse_cycles_per_block,8
+tce_std,bench_reuse_fill_cycles,19
+tce_std,bench_reuse_latency_cycles,19
+tce_std,bench_search_cycles_per_block,16
+tce_std,bench_search_fill_cycles,57
+tce_std,cell_area_um2,10469.6
+tce_std,core_area_um2,21163.9
+tce_std,die_area_um2,21836.3
+tce_std,excepted_endpoints,2508
+tce_std,exceptions,17
+tce_std,hold_slack_ns,0.004377
+tce_std,max_delays_ns,6.6734
+tce_std,period_ns,0.6734
+tce_std,power_mw,65.1507
+tce_std,search_lane_cycles_per_block,128
+tce_std,setup_slack_ns,0.012511
+tce_std,synth_cells,63087
+tce_std,timed_endpoints,62438
+tce_std,wire_length_um,354151
