@@ -182,7 +182,9 @@ egress streams: the media engine drops ``pix_tvalid`` and ``hist_tvalid``
 while it is low, and starts both streams at a frame boundary afterwards. The
 history stream must never wait for pixels to be accepted, because every
 block waits for its record. The sideband register has no reset, so the chain
-keeps running while one instance is in reset.
+keeps running while one instance is in reset. ``apb_pclk`` may stop between
+APB accesses while frames stream, but an apply and the settings copy at the
+release of a core reset wait until it runs.
 
 Software sequence
 -----------------
@@ -493,6 +495,31 @@ The grade's workload power at TT is 71.33 mW against 66.05 mW for release
 (1.57 mW). Static IR drop is 1.35% on VDD and 1.45% on VSS, against 1.21%.
 The RAMs' figures in these are estimates from their typical views.
 
+Release 1.4.1: both grades with the reset crossing repaired
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4.1 delivers two layouts of release 1.3's function with the repair of the reset crossing
+(interface, Registers): the 1.485 GHz grade, laid out anew by the grade flow at 673.4 ps, and the
+1.6335 GHz grade, laid out again from the repaired RTL. Both have release 1.0's abstract size and
+every signal and supply pin's shape (``make check-abstract-drop-in``, 4 of 4 checks on each, run
+033), so either drops into the row where releases 1.0 to 1.4 stand. The registers and the software
+sequence are release 1.3's, with the reset behaviour that the interface gives.
+
+=====================  ==============================  ==============================
+Figure (run 033)       1.485 GHz grade                 1.6335 GHz grade
+=====================  ==============================  ==============================
+Views                  ``build/std/spares/views``      ``build/fast/spares/views``
+Spares                 1,484 in 156 clusters           1,506 in 156 clusters
+Mean ``clk`` arrival   293.5 ps at SS                  282.4 ps at SS
+Workload power at TT   65.15 mW                        71.25 mW
+Static IR drop         1.42%                           1.50%
+Views check            every arc within 3.18 ps        every arc within 4.93 ps
+=====================  ==============================  ==============================
+
+Both grades' hand-off SDC bound every path from ``rst_n`` and ``apb_presetn`` (Hand-off files).
+The views of releases 1.0 to 1.4 stay as they were and carry the faults that the release list
+names.
+
 RAM views
 ---------
 
@@ -584,3 +611,15 @@ every port's slack equal within 0.5 ps to its slack under the flow's own
 constraints (the largest difference was 0.000 ps). ``make
 check-handoff-sdc-bad`` sees the check fail on the SS file without the clock
 of ``apb_pclk`` and on the same file without the budget of ``pix_tvalid``.
+
+That check takes a path delay on an endpoint at its word, and it missed one
+path that no delay bounds. In the functional files of releases 1.0 to 1.4,
+``rst_n`` also reaches the first stage of ``u_core_running_sync`` on
+``apb_pclk``, and no constraint bounds that arc, since the endpoint carries
+a clocked path from the APB reset as well. The grades' files bound it with
+the first stages of the reset synchronizers, one core period in both modes,
+so in their hand-off files every path from ``rst_n`` and ``apb_presetn`` is
+bounded. ``make check-reset-bounds-handoff`` holds each of the grades' six
+files to this, endpoint by endpoint and for each transition, and ``make
+check-reset-bounds-bad`` sees it fail on release 1.0's constraints at that
+arc alone.

@@ -50,8 +50,13 @@ Port                Dir   Width  Function
 ``scan_out``        out   16     scan chain outputs (tied low in the RTL)
 ==================  ====  =====  ==========================================
 
-``pix_tready`` is high for at most one cycle in 8, and only under the
-conditions of the specification's dispatch loop. ``enc_tdata``,
+After each accepted beat ``pix_tready`` is low for at least 7 cycles. It then
+stays high until a beat is taken or a condition of the specification's
+dispatch loop fails. ``hist_tready`` takes at most one record every other
+cycle. The history port takes up to 1,026 records ahead of their blocks:
+1,024 in the banks, one in the head register and one in the port register. A
+record with ``hist_tlast`` waits in the port register while four frame ends
+are stored. ``enc_tdata``,
 ``enc_tuser`` and ``enc_tlast`` hold while ``enc_tvalid`` is high and
 ``enc_tready`` low. ``scan_en`` and ``scan_mode`` are 0 in functional
 operation.
@@ -61,11 +66,15 @@ Registers
 
 APB3 with wait states: the access ends in the cycle where ``apb_psel``,
 ``apb_penable`` and ``apb_pready`` are high. Settings registers and ``APPLY``
-answer without wait states. ``STATUS``, ``FRAME_REUSED`` and
-``FRAME_SEARCHED`` live in the core. An access to ``STATUS`` and a read of
-either frame statistics register answer after a handshake, a few
-``apb_pclk`` cycles later. The frame statistics registers exist from release
-1.1, and the ``STALLED`` bit of ``FRAME_SEARCHED`` from release 1.3.
+answer without wait states, except an access whose setup phase comes before
+the APB side has left reset, in the two ``apb_pclk`` edges after
+``apb_presetn`` rises: it is taken once the APB side has, so it waits.
+``STATUS``, ``FRAME_REUSED`` and ``FRAME_SEARCHED`` live in the core. An
+access to ``STATUS`` and a read of either frame statistics register answer
+after a handshake, a few ``apb_pclk`` cycles later. The frame statistics
+registers exist from release 1.1. In release 1.0 their offsets are not in
+the table, so an access ends with ``apb_pslverr`` and reads 0. The
+``STALLED`` bit of ``FRAME_SEARCHED`` exists from release 1.3.
 
 =======  ==============  ======  =============================================
 Offset   Name            Access  Fields
@@ -83,8 +92,9 @@ Offset   Name            Access  Fields
 0x028    COEF_BY         RW      12:0 kBY
 0x02C    COEF_BU         RW      12:0 kBU
 0x030    COEF_BV         RW      12:0 kBV
-0x040    APPLY           RW      0 write 1 to request an apply; reads 1 while
-                                 the apply is pending or the core is copying
+0x040    APPLY           RW      0 write 1 to request an apply (a 0 has no
+                                 effect); reads 1 while the apply is pending
+                                 or the core is copying
 0x044    STATUS          RO/W1C  0 history ended early, 1 history ended late
                                  (sticky, write 1 to clear), 8 a frame is open
                                  (read only)
@@ -99,8 +109,9 @@ Offset   Name            Access  Fields
 Reset values: ``CTRL`` 0, ``THRESHOLD`` 0, ``APPLY`` 0, the coefficients the
 BT.709 matrix of the specification (1192, 0, 1836, 1192, -218, -546, 1192,
 2163, 0, read back as 13-bit fields), ``STATUS`` 0, ``FRAME_REUSED`` and
-``FRAME_SEARCHED`` 0. A core reset clears both frame statistics registers,
-frame number included, and an APB reset leaves them as they are. Unused bits
+``FRAME_SEARCHED`` 0. A core reset clears ``STATUS`` and both frame
+statistics registers, frame number included, and an APB reset leaves all
+three as they are. Unused bits
 read 0 and ignore writes. CTRL, THRESHOLD and the coefficients are the
 settings registers.
 
@@ -112,14 +123,17 @@ values. Each count stops at 0x1F_FFFF instead of wrapping. A read returns
 one register as the core held it at a single ``clk`` edge, so its count and
 frame number always belong to one frame. Software reads both registers and
 takes them as one frame's pair only when their frame numbers agree, and
-otherwise reads both again.
+otherwise reads both again. The two reads take at least 12 ``apb_pclk``
+cycles, so the pair settles only while frames last longer than that, and
+they must come less than 256 frames apart.
 
 ``STALLED`` tells software whether ingress kept up with the stream in the last
 closed frame. It is 1 when, in that frame, there was a ``clk`` cycle in which
 ``pix_tvalid`` was high and ``pix_tready`` low, at least 8 cycles after the
 frame's previous accepted beat, after the frame's first beat was taken and
 before its last was. A source that delivers exactly one beat in 8 cycles never
-sets it, and neither does a beat that waits at the frame barrier before the
+sets it while queue slots, reuse entries and records keep up, and neither
+does a beat that waits at the frame barrier before the
 frame's first beat or for a settings copy between frames. It is set when a
 beat waits late for a free queue slot (a run of searched blocks), for a reuse
 entry (``enc_tready`` held low) or for a late history record. The bit follows
@@ -135,7 +149,21 @@ these cases:
   at once and starts no handshake),
 * an access to an offset not in the table (reads return 0),
 * an access to ``STATUS``, or a read of ``FRAME_REUSED`` or
-  ``FRAME_SEARCHED``, while the core is in reset (reads return 0).
+  ``FRAME_SEARCHED``, while the core is in reset as the APB side sees it
+  (reads return 0).
+
+The APB side learns of a core reset through synchronizers. It sees the core
+in reset from the second ``apb_pclk`` edge after ``rst_n`` falls until the
+second or third edge after ``rst_n`` rises, or, where an access waited across
+a core reset too short for it to see, until the second or third edge after
+that access ended with ``apb_pslverr``. An access that is waiting when
+``rst_n`` falls, or whose setup phase is sampled at the first or second edge
+after the fall, either answers or ends with ``apb_pslverr``. An access whose
+setup phase is sampled after that, and before the APB side sees the core out
+of reset, ends at once with ``apb_pslverr``. Releases 1.0 to 1.4 take their
+view from ``rst_n`` alone: an access whose setup phase is sampled at the
+first or second edge after ``rst_n`` rises ends with ``apb_pslverr``,
+although the core runs from the second ``clk`` edge after the rise.
 
 Where requests meet
 -------------------
@@ -153,7 +181,10 @@ Where requests meet
    * - ``enc_tready`` low with results waiting
      - results wait in their buffers; ingress stops when no reuse entry or
        queue slot can be reserved, search stops when no search entry can be
-       reserved
+       reserved. With ``enc_tready`` held low an empty macro takes 4 blocks
+       that pass the reuse test, and 132 that go to search: 128 in the
+       queue, 2 whose results hold the search buffer's two entries, and one
+       each in the read window and the prefetch stage
    * - A queue slot is returned by a reuse pass and by a queue read in one
        cycle, while a block is accepted
      - both return in the same cycle; the counter moves by +2 - 1
@@ -176,7 +207,9 @@ Where requests meet
    * - Write 1 to a ``STATUS`` bit in the cycle its error is raised
      - the bit stays set
    * - ``STATUS`` access, or frame statistics read, during a core reset
-     - ends at once with ``apb_pslverr``
+     - ends at once with ``apb_pslverr`` once the APB side sees the reset;
+       near either edge of ``rst_n`` it answers or ends with
+       ``apb_pslverr`` (Registers)
    * - ``FRAME_REUSED`` or ``FRAME_SEARCHED`` read whose handshake the core
        answers at the edge at which a frame closes
      - the register reads either the previous frame's count with its number

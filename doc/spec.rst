@@ -17,7 +17,9 @@ The macro is one flat level, ``tce``, clocked at 1.485 GHz (673.4 ps) at the
 slow corner. Four instances are placed in a row, one per 4K120 stream, and
 neighbouring instances chain the frame sideband from west to east. A second
 speed grade runs the same function at 1.6335 GHz (612.2 ps) in the same
-outline, with the same pins (Speed grade 1.6335 GHz).
+outline, with the same pins (Speed grade 1.6335 GHz). Both grades are laid
+out by one flow from release 1.3's function with the repair of the reset
+crossing (STATUS handshake, Speed grade 1.485 GHz).
 
 Ports, registers and every case in which two requests meet on one resource
 are in the interface specification. This document gives
@@ -57,7 +59,9 @@ Endpoint set and history record
 An endpoint set is 48 bits. Its meaning follows the frame's codec:
 
 * ETC2: bits 47:16 are bits 63:32 of the ETC2 block word (colours, table
-  codewords, diff bit and flip bit, below), and bits 15:0 are zero.
+  codewords, diff bit and flip bit, below), and bits 15:0 are zero. Bits
+  15:0 of a received ETC2 set are not read, and a reused block's record
+  returns them as received.
 * ASTC: the six endpoint values v0 to v5 of colour endpoint mode 8, v0 in
   bits 47:40, v1 in 39:32 and so on to v5 in 7:0. Endpoint 0 is (v0, v2, v4)
   and endpoint 1 is (v1, v3, v5), each as (R, G, B).
@@ -343,6 +347,63 @@ reset was sampled, while the core copies within three ``clk`` edges of seeing
 the grant. The copy is therefore safe for any clock ratio down to equal
 frequencies.
 
+STATUS handshake
+~~~~~~~~~~~~~~~~
+
+``STATUS`` and the two frame statistics registers live on ``clk``. An access
+to ``STATUS`` and a read of either statistics register run a second
+four-phase handshake, with ``status_req`` from the APB side and
+``status_ack`` from the core, each through a two-flop synchronizer:
+
+1. The APB side takes the access in its setup phase, loads the clear bits of
+   a ``STATUS`` write into ``status_clear`` and raises ``status_req`` once it
+   sees ``status_ack`` low.
+2. The core, seeing the request, loads ``status_data`` (the ``STATUS`` bits,
+   the held statistics pair, the frame number and the stall flag) at one
+   ``clk`` edge, applies the clear bits at the same edge and raises
+   ``status_ack``.
+3. The APB side, seeing the acknowledge, loads ``read_data`` from
+   ``status_data``, ends the access and lowers ``status_req``.
+4. The core, seeing the request low, lowers ``status_ack``.
+
+``status_data`` has no reset and changes only in step 2. A core reset clears
+``status_ack`` but cannot lower the APB side's request, so the core answers
+only once it has seen ``status_req`` low since its reset. The flop
+``status_armed`` records this: the core reset clears it, the request seen low
+sets it, and the answer of step 2 needs it. The core therefore answers each
+request at most once, and ``status_data`` stands still from an answer until
+the APB side has lowered the request, whatever the length of a core reset.
+``status_clear`` has no reset either, so an APB reset, which lowers the
+request, cannot change the clear bits while the core may still answer it.
+
+The APB side takes the core as running when both ``rst_n`` and
+``status_armed``, each through two flops on ``apb_pclk``, read high. The
+``rst_n`` view shows a core reset even while ``clk`` is stopped, and the
+``status_armed`` view shows one too short for ``apb_pclk`` to sample, since
+``status_armed`` then stays low until the APB side lowers its request. An
+access that starts while the core is not running ends at once with
+``apb_pslverr``, and one that is waiting when it stops running ends with
+``apb_pslverr`` at that edge. Either reads 0. The synchronizers of ``rst_n``,
+``status_armed`` and ``status_ack`` on ``apb_pclk``, and of ``status_req`` on
+``clk``, have no reset, since each shows a level of the other side. An APB
+reset, which leaves the core running, therefore neither fails nor delays an
+access that follows it.
+
+Counted in ``apb_pclk`` edges, with ``clk`` at 673.4 ps or 612.2 ps, the core
+stops running at the second edge after ``rst_n`` falls. It runs again at the
+second or third edge after ``rst_n`` rises, since the core's reset
+synchronizer and ``status_armed`` take three ``clk`` edges, or, where an
+access was waiting across a short core reset, at the second or third edge
+after that access ended. An access that is waiting when ``rst_n`` falls, or
+whose setup phase is sampled at the first or second edge after the fall,
+either answers, where the core answered before its reset took effect, or
+ends with ``apb_pslverr``. Every later access ends at once with
+``apb_pslverr`` until the core runs again.
+
+Releases 1.0 to 1.4 have no ``status_armed``, and their APB side takes the
+view from ``rst_n`` alone, through two flops that the APB reset clears. The
+release list names the faults that follow from it.
+
 
 History stream
 --------------
@@ -357,7 +418,10 @@ record, and the result does not depend on stream timing.
 
 A 64-bit record has no spare bit, so each ``hist_tlast`` is kept in a list of
 up to four frame-end positions beside the banks. The last record of a frame
-is the one that came with ``hist_tlast``.
+is the one that came with ``hist_tlast``. The port takes up to 1,026 records
+ahead of their blocks (1,024 in the banks, one in the head register and one
+in the port register), and a record with ``hist_tlast`` waits in the port
+register while four frame ends are stored.
 
 * Early end: when the frame's last record is consumed by a block that is not
   the frame's last block, the remaining blocks of the frame get no record and
@@ -453,7 +517,9 @@ A beat is late when, in a ``clk`` cycle, ``pix_tvalid`` is high and
 ``pix_tready`` low, at least 8 cycles have passed since the frame's previous
 accepted beat, and the frame's first beat has been taken and its last has not.
 The 8 cycles are the designed spacing, so a source at exactly one beat in 8
-cycles never sets the flag. The frame barrier before a frame's first beat and
+cycles never sets the flag while queue slots, reuse entries and records keep
+up. At L = 8 a searched block takes 16 cycles, so such a source of searched
+blocks waits late once the queue is full, and sets it. The frame barrier before a frame's first beat and
 the wait for a settings copy between frames both fall outside the frame, so
 they never set it either. Inside the frame, ``pix_tready`` stays low past the
 spacing only when no queue slot is free (a run of searched blocks), when no
@@ -470,8 +536,10 @@ flag, together with the counts. Both flags take the core reset synchronously.
 The closed frame's flag crosses to ``apb_pclk`` as bit 53 of ``status_data``,
 which is loaded when the core answers the handshake of a statistics read, so
 the bit is read with its frame's number at one ``clk`` edge. Like the rest of
-``status_data``, this bit has no reset. A core reset that comes after the core
-has answered therefore cannot change the bit while the APB side samples it,
+``status_data``, this bit has no reset, and the core does not answer again
+until the APB side has lowered its request (see STATUS handshake). A core
+reset that comes after the core has answered therefore cannot change the bit
+while the APB side samples it,
 and the bit always agrees with the frame number it is read with. The APB side
 puts the bit into bit 21 of the ``FRAME_SEARCHED`` answer and leaves it at 0 in
 every other answer.
@@ -503,16 +571,17 @@ banks are emptied. While it lasts ``pix_tready``, ``hist_tready`` and
 history and egress streams: the media engine's stream sources drop their
 valid during it, and afterwards start both streams at a frame boundary. The
 APB registers keep their values, and the frame statistics, the stall flag and
-the frame number are cleared. An access to ``STATUS`` and a read of a frame statistics
-register complete at once with ``apb_pslverr`` set. At reset release the
+the frame number are cleared. An access to ``STATUS`` and a read of a frame
+statistics register end with ``apb_pslverr`` set, from and until the edges
+that the STATUS handshake gives. At reset release the
 core copies the settings through the handshake before ``pix_tready`` first
 rises, and the first frame after the reset runs with reuse inactive.
 
 **APB reset alone.** The APB registers return to their reset values and a
-pending apply is dropped. The core keeps the settings it is using and the
-frame statistics and the
-stall flag. A copy in
-progress is not torn (see Settings handshake).
+pending apply is dropped. The core keeps the settings it is using, the
+``STATUS`` bits, the frame statistics and the stall flag. A copy in progress
+is not torn (see Settings handshake), and an access to ``STATUS`` or a
+statistics register answers from the first edge after the release.
 
 The frame sideband register has no reset, so neighbouring instances chain
 ``frame_in`` to ``frame_out`` even while one of them is in reset.
@@ -838,6 +907,28 @@ reach its M4 supply pins. Static IR drop must stay at or below 2% per rail,
 with 1.5 mW for each 256 x 64 RAM and 1.2 mW for each 128 x 64 RAM.
 
 
+Speed grade 1.485 GHz
+---------------------
+
+The 1.485 GHz macro of releases 1.0 to 1.3 carries the faults of the reset
+crossing that the STATUS handshake repairs. The repair adds three flops,
+two of them on ``apb_pclk`` (``u_armed_sync``), and changes the reset logic
+of six synchronizer flops and two clear bits and the enable of the answer.
+Release 1.2's spares hold no flop on an ``apb_pclk`` leaf, so the
+repair cannot be made in the metal layers alone, and a functional ECO would
+have to work on release 1.3's database, whose stall flag is made of spare
+cells that a synthesis of the patched RTL does not name. The 1.485 GHz grade
+is therefore a new layout: the 1.6335 GHz grade's flow and settings run on
+the same sources at 673.4 ps (``grade/std/``, ``build/std``,
+``signoff/tce_std.toml``), with release 1.0's limits and release 1.0's
+outline, pins and supply mesh. Its constraints are the 1.6335 GHz grade's
+with the period of release 1.0, so they name the stall snapshot by its RTL
+name, ``status_data[53]``. Spares are added by release 1.2's spare stage, as
+in the 1.6335 GHz grade. Releases 1.0 to 1.3 keep their layouts and scripts,
+and ``make`` no longer builds their stages (the release list names the
+commit at which they run).
+
+
 Speed grade 1.6335 GHz
 ----------------------
 
@@ -848,9 +939,10 @@ pin shapes and order, clock pin, supply pins and mesh, and RAM types are
 release 1.3's, and so is the function, bit for bit, with the frame statistics
 and the stall flag. Its layout is new. The grade synthesizes release 1.3's
 patched RTL (release 1.0's RTL with the frame statistics and stall flag
-patches) at its own period, and ``grade/fast/`` holds its constraints, its
-settings and any RTL patch of its own. It has none, so the reuse path stays
-at 19 cycles and the dispatch loop at one.
+patches) with the repair of the reset crossing (``crossing/rtl.patch``) at
+its own period, and ``grade/fast/`` holds its constraints and its settings.
+It has no RTL patch of its own, so the reuse path stays at 19 cycles and the
+dispatch loop at one.
 
 Timing margin
 ~~~~~~~~~~~~~
