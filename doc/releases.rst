@@ -55,8 +55,18 @@ with every clone. Each release's run has a record in ``runs/``.
        before, and ``make signoff`` signs off 1.0, 1.1, 1.2, 1.3 and then the grade. The abstract
        drop-in comparison is new.
 
+Releases 1.0 to 1.4 carry three faults of the crossing of the core reset into the APB side, which
+release 1.4.1 repairs. An access to ``STATUS``, or a read of ``FRAME_REUSED`` or
+``FRAME_SEARCHED`` (1.1 on), whose setup phase comes in the first two ``apb_pclk`` cycles after an
+APB reset ends with ``apb_pslverr``, and a ``STATUS`` clear made so is lost. A core reset of a few
+``clk`` edges after the core has answered such an access can make the core answer it again and
+reload ``status_data`` while the APB side samples it. Their functional constraints leave the path
+from ``rst_n`` into the APB side's view of the core reset unbounded.
+
 To build a release, check out its commit into an empty folder and run ``make signoff``. Release
 1.3's build folder holds the four layouts: ``build/flow`` is release 1.0's, ``build/frame_stats``
 release 1.1's, ``build/spares`` release 1.2's and ``build/stall`` release 1.3's. From 54821ca the
 folder also holds the grade: its flow in ``build/fast`` and its spare stage, views and sign-off in
-``build/fast/spares``.
+``build/fast/spares``. From release 1.4.1 the folder holds release 1.0 in ``build/flow`` and the
+two grades, each with its flow in ``build/std`` or ``build/fast`` and its spare stage, views and
+sign-off in ``spares`` below it.

@@ -407,6 +407,17 @@ markers in the flow's rows and the kit's deck in sign-off's rows.
      - 0 router, 0 deck
      - grade 74.0%
      - grade 74,976 placed
+   * - `033 <033_reset_crossing.rst>`_, the reset crossing repaired; both grades laid out again, the 1.485 GHz one by the grade flow
+     - release 1.3 and ``crossing/rtl.patch``
+     - bb3b5e4
+     - sign-off PASS for ``tce_std`` and ``tce_fast`` (recorded); every project check passes
+     - 1.485 GHz +12.5, 1.6335 GHz +11.2 (sign-off); +5.7 and +8.6 (flow)
+     - 0
+     - +4.4 and +3.8 (FF)
+     - -
+     - 0 router, 0 deck
+     - 72.5% and 74.3%
+     - 71,573 and 75,236 placed, 9.0% and 10.6% SLVT
 
 ``placed.png`` (``make picture``) is the placement of run 013, and ``routed.png`` (``make
 routed-picture``) the routed layout of release 1.1 (run 017): RAM rows on the north edge with their
@@ -417,6 +428,9 @@ full clusters in white, channel clusters in yellow and SLVT clusters in magenta.
 (run 021's build drew the same pixels),
 dimmed, with the wiring that the stall flag adds to release 1.2 in yellow and the used spares
 circled in red. The power grid is left out of all of them so that the cells and wires show.
+``std.png`` and ``fast.png`` are the final layouts of the 1.485 GHz and 1.6335 GHz grades in run
+033, drawn by their spare stages (``build/std/spares/eco/spares.png`` and the same under
+``build/fast``) with the same colours as ``spares.png``.
 
 ``make ci`` through ``.ci/run`` from a fresh clone of 2190076 with an empty HOME took 11 minutes
 31 seconds beside run 014: the flow through detailed routing and the ECO, the gate on the routed

@@ -15,66 +15,70 @@ took a waiting beat late in a frame (`FRAME_SEARCHED` bit 21), with only metal a
 speed grade (release 1.4) runs the same function at 1.6335 GHz in the same outline, with the same
 pins, from a layout of its own.
 
-![Layout of the 1.6335 GHz grade, drawn by `make signoff` from run 032's spare build of the grade (commit afc555e): RAM rows on the north edge, pin bands west and east, scan and APB pins south; spare clusters circled, full in white, channel in yellow, SLVT in magenta](runs/fast.png)
+From release 1.4.1 both speed grades, 1.485 GHz and 1.6335 GHz, are new layouts of release 1.3's
+function by one flow, with the crossing of the core reset into the APB side repaired.
 
-**Status: release 1.4, the 1.6335 GHz grade, signed off beside release 1.3.** Release 1.4 is
-commit afc555e (run 032). Release 1.3 is commit df76d5c (run 021): release 1.2 with the ingress stall
-flag built from 25 of its spares, with only the M2 to M7 and V1 to V6 masks new. Release 1.2 is
-commit aab34bb (run 019), release 1.1 commit f7228dc (run 017) and release 1.0 commit 2190076
-(run 014). The grade synthesizes release 1.3's patched RTL at 612.2 ps and lays it out anew in
-release 1.0's outline, with release 1.3's pins (`make fast`, `build/fast`, `signoff/tce_fast.toml`).
-`make signoff` builds and signs off releases 1.0 to 1.3 and then the grade. From a clean checkout
-of afc555e (run 032) it gave SIGNOFF PASS for all five configurations with every project check
-passing, `signoff run --release` passed on the same build for each of them, and
-`signoff/pending` is empty. Releases 1.0 to 1.3 came out byte for byte as before. The releases,
-their commits and runs are listed in `doc/releases.rst`.
+![Layout of the 1.485 GHz grade, drawn by its spare stage in run 033 (commit bb3b5e4): RAM rows on the north edge, pin bands west and east, scan and APB pins south; spare clusters circled, full in white, channel in yellow, SLVT in magenta](runs/std.png)
+
+**Status: release 1.4.1 candidate at commit 9b1a3e4.** Releases 1.0 to 1.4 carry three faults in
+the APB side's view of the core reset: an access to `STATUS` or a statistics register just after
+an APB reset ends with `apb_pslverr`, a short core reset after the core's answer can reload
+`status_data` while the APB side samples it, and `rst_n` reaches an `apb_pclk` flop with no bound
+in functional mode. The repair is an RTL patch (`crossing/rtl.patch`) applied after release 1.3's
+patches, and new constraints. It needs new `apb_pclk` flops, which no spare can give, so both
+grades are laid out anew: the 1.485 GHz grade by the 1.6335 GHz grade's flow at 673.4 ps
+(`make std`, `build/std`, `signoff/tce_std.toml`) and the 1.6335 GHz grade as before with the
+repaired RTL (`make fast`, `build/fast`, `signoff/tce_fast.toml`). Both are drop-ins for releases
+1.0 to 1.3: the same outline, pins, supply pins and RAMs. On development builds of bb3b5e4 (run
+033) both gave SIGNOFF PASS and passed every project check. `make signoff` now builds release 1.0
+and the two grades; the clean release run and `signoff run --release` are recorded in
+`doc/releases.rst` when they end. Releases 1.0 to 1.4 are listed there with their commits; the
+ECO, spare and stall stages of releases 1.1 to 1.3 stay in `eco/`, outside `make signoff` and CI,
+and ran last at commit e734e78 (run 032 at afc555e).
 
 ## Targets and results
 
-The 1.6335 GHz grade (run 032 on afc555e, from a clean checkout; its layout is run 028's with
-one buffer resized, run 031, and every sign-off figure is run 028's) beside release 1.3
-(run 021 on df76d5c), at SS 0.63 V 100 C unless named. Releases 1.0 to 1.2 are in
-runs/017_release_1_1.rst, runs/019_release_1_2.rst and runs/021_release_1_3.rst. The RAMs have
-typical-only views, so figures on paths through them, power and IR drop are estimates.
+Both grades in run 033 (development builds of bb3b5e4, `make std-signoff` and `make
+fast-signoff`), at SS 0.63 V 100 C unless named. Releases 1.0 to 1.4 are in runs/014_release.rst
+to runs/032_release_1_4.rst. The RAMs have typical-only views, so figures on paths through them,
+power and IR drop are estimates.
 
-| Target | Limit | Grade, 1.6335 GHz | Release 1.3, 1.485 GHz | Where |
+| Target | Limit | 1.485 GHz grade | 1.6335 GHz grade | Where |
 |---|---|---|---|---|
-| Core clock, setup at SS, func | 612.2 ps and 673.4 ps, slack >= 0 | +10.8 ps, TNS 0 (+6.9 ps on the flow's SPEF) | +11.7 ps (+6.0 ps) | sign-off `slack`, `make check-reports` |
-| Hold, all corners | slack >= 0 | +4.6 ps at FF, +16.5 ps at SS | +3.1 ps at FF, +14.3 ps at SS | sign-off `slack` |
-| Scan shift at 200 MHz, both clocks | slack >= 0 | setup +410.3 ps at SS, hold +4.6 ps at FF | setup +317.8 ps, hold +3.1 ps | sign-off `slack` |
+| Core clock, setup at SS, func | 673.4 ps and 612.2 ps, slack >= 0 | +12.5 ps, TNS 0 (+5.7 ps on the flow's SPEF) | +11.2 ps (+8.6 ps) | sign-off `slack`, `make check-reports` |
+| Hold, all corners | slack >= 0 | +4.4 ps at FF, +22.3 ps at SS | +3.8 ps at FF, +19.2 ps at SS | sign-off `slack` |
+| Scan shift at 200 MHz, both clocks | slack >= 0 | setup +443.0 ps at SS, hold +4.4 ps at FF | setup +383.6 ps, hold +3.8 ps | sign-off `slack` |
 | Uncertainty, port budgets, driver, load, 5% OCV | as specified, the same absolute budgets | met | met | sign-off `sdc`, `constrained` |
-| Clock insertion delay | <= 380 ps | 290.5 ps mean arrival (sign-off); 312.0 ps latest (own check) | 288.8 ps; 309.4 ps | sign-off `clocks`, `make check-clock` |
-| Clock skew | <= 60 ps | 30.7 ps (sign-off); 31.4 ps (own check) | 35.8 ps; 37.0 ps | sign-off `clocks`, `make check-clock` |
-| Port registers from the mean arrival | <= 5% of the period | 14.3 ps of 30.6 | 15.6 ps of 33.7 | sign-off `clocks` |
-| Static IR drop per rail | <= 2% | 1.35% VDD, 1.45% VSS | 1.21% | sign-off `ir` |
-| SLVT share | <= 32% | 12.1% of the final cells | 9.9% | `make check-targets` |
+| Paths from `rst_n` and `apb_presetn` | every one bounded, every mode | 0 of 884 endpoints unbounded, mode files and six hand-off files | same | `make check-reset-bounds`, `check-reset-bounds-handoff` |
+| Clock insertion delay | <= 380 ps | 293.5 ps mean arrival (sign-off); 317.5 ps latest (own check) | 282.4 ps; 310.0 ps | sign-off `clocks`, `make check-clock` |
+| Clock skew | <= 60 ps | 40.8 ps (sign-off); 42.8 ps (own check) | 49.0 ps; 51.4 ps | sign-off `clocks`, `make check-clock` |
+| Port registers from the mean arrival | <= 5% of the period | 12.3 ps of 33.7 | 27.6 ps of 30.6 | sign-off `clocks` |
+| Static IR drop per rail | <= 2% | 1.42% | 1.50% | sign-off `ir` |
+| SLVT share | <= 32% | 9.0% of the final cells | 10.6% | `make check-targets` |
 | Reuse latency, throughput, full search | 22 cycles; 8; 128 lane-cycles | 19; 8; 16 x 8 = 128 | same | testbench workload, sign-off `goals` |
-| Dispatch loop and port paths | one cycle; slack >= 0 | +16.4 ps inside the loop; `pix_tvalid` +11.5 ps, `enc_tready` +11.7 ps (flow's SPEF) | one cycle | `make fast-survey` on the grade |
-| Outline, pins, pitch, clock pin, layers | release 1.3's | the same LEF size, signal and supply pins as release 1.3 | unchanged from 1.0 | sign-off `frozen`, `make check-abstract-drop-in`, `make check-floorplan` |
-| Size and utilization | about 80,000 placed instances; <= 75% | 74,976 placed cells and 11 RAMs, 74.0% | 72,953, 73.7% | sign-off `placement`, `make check-floorplan` |
-| Spares: every start register within 20 um of a full or channel cluster | 20 um | 19.23 um furthest, 1,479 spares in 157 clusters | 19.83 um, 1,544 (25 used) | `make check-spares` |
+| Outline, pins, pitch, clock pin, layers | release 1.0's | the same LEF size, signal and supply pins as release 1.0 | same | sign-off `frozen`, `make check-abstract-drop-in`, `make check-floorplan` |
+| Size and utilization | about 80,000 placed instances; <= 75% | 71,573 placed cells and 11 RAMs, 72.5% | 75,236, 74.3% | sign-off `placement`, `make check-floorplan` |
+| Spares: every start register within 20 um of a full or channel cluster | 20 um | 18.72 um furthest, 1,484 spares in 156 clusters | 18.36 um, 1,506 in 156 | `make check-spares` |
 | Routing, DRC, LVS | clean | 0 router markers, DRC 0, LVS pass | same | sign-off `routing`, `drc`, `lvs` |
-| Timing views against flat timing | within 10 ps | every arc of the six views within 3.1 ps (`apb_pready` from `apb_pclk` 2.03 ps at SS) | pass | `make check-views` |
+| Timing views against flat timing | within 10 ps | every arc of the six views within 3.18 ps | within 4.93 ps | `make check-views` |
 | Hand-off SDC | loads with the views alone | 7 of 7 checks in each of six files | same | `make check-handoff-sdc` |
-| Function | bit-exact with the C model | 12 of 12 runs on RTL, synthesized and final netlists at 612.2 ps; 12 of 12 on RTL at 673.4 ps | 12 of 12 | sign-off `bench`, `gatesim`, `equiv`, `rtl`, `make fast-bench-release-period` |
-| Coverage and mutants | 90%; 26 of 30 and 14 of 20 | lines 100%, branches 99.4%; all mutants caught | same | sign-off `coverage`, `mutants` |
+| Function | bit-exact with the C model | the locked bench on RTL, synthesized and final netlists (16 of 16 bench items, 24 of 24 gate-level runs) | same | sign-off `bench`, `gatesim`, `equiv`, `rtl` |
+| Reset crossing | `STATUS` and statistics accesses as the interface gives them | 18 of 18 crossing tests pass; all 18 fail on release 1.3's RTL | same RTL | `make crossing-bench`, `crossing-bench-bad` |
+| Coverage and mutants | 90%; 26 of 30 and 14 of 20 | lines 100%, branches 99.4%; mutants 96.7%, control 100% | same | sign-off `coverage`, `mutants` |
 
-From run 032's sign-off reports (afc555e), power on the workload at TT is 71.33 mW for the grade
-against 66.05 mW for release 1.3, of which
-8.54 mW (7.15 mW) is the clock tree, 1.60 mW (1.57 mW) leakage and 32.1 mW the RAMs' stated power.
-The grade's ten worst setup paths on its views have 6.0 ps and more in run 032 (the paths and
-causes are in runs/028_fast_grade.rst, the same paths), in the queue window into the candidate
-unit, the reuse refit, the candidate unit and the lanes. Under release 1.3's 673.4 ps the grade's
-final layout has 67.2 ps of setup (`make fast-slack-release-period` on run 032's build).
+From run 033's sign-off reports, power on the workload at TT is 65.15 mW for the 1.485 GHz grade
+(66.05 mW for release 1.3) and 71.25 mW for the 1.6335 GHz grade (71.33 mW for release 1.4), of
+which 7.65 mW and 8.44 mW is the clock tree, 1.56 mW and 1.59 mW leakage, and 30.7 mW and 32.1 mW
+the RAMs' stated power. The ten worst setup paths on the hand-off views keep +5.8 ps and +8.6 ps.
 
 The placed size is below the 80,000 instances of the plan: fixing the hold buffers at their cause
 (scan chains ordered by clock tree leaf, run 010) took them from 9,488 to 2,477.
 
 ## Closed and open
 
-Closed: every check of the sign-off command for the five configurations, with and without
-`--release`, `[frozen]` and the goals of the four later releases included, and every project check
-on the five layouts: floorplan, clock, reset in four states, scan shift with each chain on its own
+Closed up to release 1.4 (run 032): every check of the sign-off command for its five
+configurations, with and without `--release`, `[frozen]` and the goals of the four later releases
+included, and every project check on the five layouts: floorplan, clock, reset in four states, scan shift with each chain on its own
 clock and every flop on a chain but the unused spares, views against flat timing, hand-off SDC,
 abstract, instance pitch, the targets check, the ten worst paths, the spare check and the mask
 check, each seen to fail on its kept bad input, and the saturation run of the frame statistics
@@ -91,6 +95,12 @@ mutants of the stall flag that the bench did not catch are proved equivalent by 
 function and region is held to the build in CI. The bench's core-reset sweep across a statistics
 read now reaches every `clk` interval of every `apb_pclk` slot (run 022).
 
+Closed for release 1.4.1 (run 033): the three faults of the reset crossing, each with a test that
+fails on release 1.3 and passes on the repair (`make crossing-bench` and its bad input for the
+first two, `make check-reset-bounds` and its bad input for the third, in CI), the locked bench on
+the repaired RTL at both periods, both grades laid out and signed off (SIGNOFF PASS, recorded) with
+every project check passing on both layouts, and CI in 18 minutes 12 seconds.
+
 Closed for the 1.6335 GHz grade (runs 023 to 032): the survey of release 1.3 at 612.2 ps (55.3 ps
 to find on the flow's SPEF), a layout that meets setup and hold at every corner in both modes by
 sign-off's extraction and the flow's SPEF, with 12.1% SLVT and 74.0% utilization, every check of
@@ -101,6 +111,17 @@ input, and every project check on the grade's layout, the views within 3.1 ps of
 the ECO sized `scan_mode`'s port buffer (run 031). No RTL change was needed.
 
 Open, not judged or only estimated:
+
+- The repaired STATUS handshake lets the APB side see the core running again only once it has
+  lowered a request that waited across a short core reset, so after such a reset an access made
+  back to back with the failed one also ends with `apb_pslverr`, up to about 25 ns after `rst_n`
+  rose (the interface gives the window). Its synchronizers on the other side's levels have no
+  reset and are unknown until both resets have acted with both clocks running. The crossing tests
+  are directed at `tce_regs` with its two reset synchronizers, at two clock ratios and three
+  phases, in simulations without delays; they were not run on netlists, and `make bench-bad` was
+  not run on the repaired RTL.
+- The 1.6335 GHz grade's port registers now spread 27.6 ps about the mean arrival, of the 30.6 ps
+  allowed, against 14.3 ps in release 1.4; no step aims at that figure.
 
 - The views check compares port arcs with flat timing, which carries the slowest edge at any input
   of a gate into the path. A net that the functional constraints hold constant is repaired by no
@@ -129,14 +150,14 @@ Open, not judged or only estimated:
   power and IR drop are estimates, and the GDS holds empty cells for them.
 - The DRC deck ran on part of the die, as sign-off chooses; ASAP7 has no antenna rules and no LVS
   deck (sign-off traced metal to the cell pins).
-- Setup margin is thin: +11.7 ps at SS by sign-off's extraction, +6.0 ps by the flow's SPEF that
-  the views hand off.
+- Setup margin is thin: +12.5 ps and +11.2 ps at SS by sign-off's extraction, +5.7 ps and +8.6 ps
+  by the flow's SPEF that the views hand off.
 - Scan capture was not simulated; no test patterns or fault coverage exist.
 - The spare count is 2.2% of the start cells, above the plan's estimate of about 1.5%, because of
   the SLVT grid over three large units. A spare flop's clock join reaches up to
   26 um, which made one gated leaf of search lane 0 4.9 ps later at SS (run 019).
 - The bench's bad inputs (`make bench-bad`, 77 minutes over three releases) are run by hand, not
-  in CI or by `make signoff`, and were not run on the grade's RTL; the closing-cycle assertion is in the bench alone, not in
+  in CI or by `make signoff`, and were not run on the grades' RTL; the closing-cycle assertion is in the bench alone, not in
   sign-off's runs of it.
 - The ECO of release 1.1 finds changed registers by simulated words and by a list of the registers
   that the patch changes; only the equivalence check of the result proves the selection.
@@ -152,40 +173,43 @@ The test command that CI runs is
 
     make ci
 
-It routes release 1.0 (8 threads) and the 1.6335 GHz grade (6 threads) side by side, each at full
+It routes release 1.0 (8 threads) and the 1.485 GHz grade (6 threads) side by side, each at full
 size in its own build folder, and beside them runs `signoff run --only
-lock,design,bench,coverage,mutants` for the five configurations. Release 1.0's part builds the
+lock,design,bench,coverage,mutants` for release 1.0 and both grades. Release 1.0's part builds the
 flow through detailed routing and the ECO stage, checks the routed reports against
 `signoff/pending`, proves the routed netlist equal to the RTL, runs `signoff run --early` on the
 placed design, the floorplan, clock, reset and scan checks, builds the views and checks the
 abstract and the hand-off SDC (functional at SS and FF, shift at SS), and runs the bad input of
-each of these, of the instance pitch, of the worst-paths list and of the scan check by clock
-domain, and the C model's checks. It then builds the frame statistics ECO, release 1.2's spare
-stage and release 1.3's stall stage through detailed routing on that database, with their
-equivalence, scan, spare and mask checks, their generated sign-off parts and the table of spares
-left, and the stall flag's mutant proofs, each with its bad input. The grade's part builds its
-flow through detailed routing and the ECO, checks its routed reports against `signoff/pending`,
-runs `signoff run --early` on its placed design, proves its last netlist equal to its patched RTL
-and runs the floorplan check. From clean clones with an empty HOME, `.ci/run` took 25 minutes 2
-seconds on fd81e84 and 22 minutes 56 seconds on 8e0be0f (run 029), and 29 minutes 43 seconds on
-1b01e7d beside the release run (run 032), each beside another run on the machine. The grade's spare stage, views and own checks run in `make signoff`
-only. The whole
-sign-off is `make signoff`, which CI does not run for its length.
+each of these, of the instance pitch, of the worst-paths list, of the scan check by clock domain
+and of the reset-bounds check, the C model's checks, the reset crossing tests with their bad input,
+and the stall flag's mutant proofs. The grade's part builds its flow through detailed routing and
+the ECO, checks its routed reports against `signoff/pending`, runs `signoff run --early` on its
+placed design, proves its last netlist equal to its patched RTL, and runs the floorplan and
+reset-bounds checks. From a clean clone of bb3b5e4 with an empty HOME, `.ci/run` took 18 minutes
+12 seconds beside a sign-off run (run 033). The 1.6335 GHz grade's flow and both grades' spare
+stages, views and own checks run in `make signoff` only. The ECO, spare and stall stages of
+releases 1.1 to 1.3 run in neither, and keep their own targets (`make frame-stats`, `make spares`,
+`make stall` and their `-signoff` targets), last run at e734e78. The whole sign-off is `make
+signoff`, which CI does not run for its length.
 
 | Command | Builds |
 |---|---|
 | `make flow` | release 1.0: synthesis to the routed, filled database and its pictures |
 | `make views` | GDS, LEF abstract, Liberty at SS, TT and FF in both modes, netlist, SPEF, chain listing and the hand-off SDC |
-| `make frame-stats` | release 1.1: the patched copy, its synthesis and the ECO stage on release 1.0's database (`FRAME_STATS_TARGETS="views"` for its views) |
+| `make std` | the 1.485 GHz grade: the patched copy with the crossing repair, its synthesis at 673.4 ps and its flow to the ECO in `build/std` |
+| `make std-signoff` | the 1.485 GHz grade alone: flow, spare stage, views, `signoff/tce_std.toml` and the project's checks |
+| `make crossing-bench` | the reset crossing tests on the grades' RTL (`crossing-bench-bad`: on release 1.3's, where all must fail) |
+| `make check-reset-bounds` | every path from the reset ports bounded, on a grade's mode files (`-handoff`: its six hand-off files; `-bad`: release 1.0's, which must fail) |
+| `make frame-stats` | release 1.1 (outside `make signoff`): the patched copy, its synthesis and the ECO stage on release 1.0's database (`FRAME_STATS_TARGETS="views"` for its views) |
 | `make spares` | release 1.2: the spare stage on release 1.1's database (`SPARES_TARGETS="views"` for its views and spare listing) |
 | `make stall` | release 1.3: the patched copy, its synthesis and the stall stage on release 1.2's database (`STALL_TARGETS="views"` for its views and listings, `"stall-slack"` for the slack of the fix's nets) |
-| `make fast` | the 1.6335 GHz grade: the patched copy, its synthesis at 612.2 ps and its flow to the ECO in `build/fast` |
+| `make fast` | the 1.6335 GHz grade: the patched copy with the crossing repair, its synthesis at 612.2 ps and its flow to the ECO in `build/fast` |
 | `make fast-spares` | the grade's spare stage in `build/fast/spares`, with its checks |
 | `make fast-signoff` | the grade alone: flow, spare stage, views, `signoff/tce_fast.toml` and the project's checks |
 | `make fast-survey` | release 1.3's final database timed at 612.2 ps, by unit, group and cause |
 | `make fast-bench-release-period` | the locked testbench on the grade's RTL at 673.4 ps |
 | `make fast-slack-release-period` | the grade's final layout under release 1.3's constraints |
-| `make signoff` | everything from a clean checkout, the five sign-offs and the project's own checks on the five layouts |
+| `make signoff` | everything from a clean checkout: release 1.0 and both grades, their sign-offs and the project's own checks on the three layouts |
 | `make stall-mutant-proof` | the k-induction proofs that the stall flag's two surviving hand mutants are equivalent, and a trace for the bad one (SymbiYosys) |
 | `make stall-spares-left` | the table of spares left by function and region, compared with the integration guide's |
 | `make bench-bad` | every bad input of every release's testbench, each of which must fail as it must (not in CI) |
@@ -200,10 +224,13 @@ testbench changes are patches in `eco/frame_stats/` that make applies to a copy 
 release 1.2 changes no RTL; its plan, placement and routing are in `eco/spares/`, and its build is
 `build/spares`. Release 1.3's RTL and testbench changes are patches in `eco/stall/`, applied after
 release 1.1's to a copy under `build/stall/src`, and its plan, reconnection and routing are in
-`eco/stall/`. The 1.6335 GHz grade's sources are in `grade/fast/`: its constraints,
-which set the 612.2 ps period with release 1.3's absolute port budgets, its settings, which the
-flow reads after `flow/settings.tcl`, its make file, its spare stage and its survey. It has no
-RTL patch of its own and applies release 1.3's patches to a copy under `build/fast/src`.
+`eco/stall/`. The repair of the reset crossing is `crossing/rtl.patch`, applied after release
+1.3's patches, with its tests in `crossing/tb/`. The 1.6335 GHz grade's sources are in
+`grade/fast/`: its constraints, which set the 612.2 ps period with release 1.3's absolute port
+budgets, the grade settings, which the flow reads after `flow/settings.tcl`, the grade make rules,
+its spare stage and its survey. The 1.485 GHz grade (`grade/std/`) has its own constraints at
+673.4 ps and runs the same rules and settings. Each grade applies release 1.3's patches and the
+repair to a copy under its build folder's `src`.
 
 The project needs the machine's `signoff` command, which is its sign-off (only SIGNOFF PASS is
 signed off), the ASAP7 kit and OpenROAD flow scripts under `$FLOW_HOME`, and the tools named in
