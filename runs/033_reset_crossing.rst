@@ -57,7 +57,13 @@ Result (development builds of bb3b5e4, ``make std-signoff`` and ``make fast-sign
 ------------------------------------------------------------------------------------
 
 Both ended SIGNOFF PASS with ``--record`` (29 passed), and every project check passed, each bad
-input failing as it must. The pictures ``std.png`` and ``fast.png`` are the spare stages' own
+input failing as it must. From the sign-off logs (``signoff run --record -j 14``)::
+
+    tce_std   PASS  crossings 14 of 14, frozen 4 of 4, equiv 6 of 6, slack 36 of 36, power 4 of 4,
+              ir 2 of 2, clocks 16 of 16, goals 5 of 5
+    SIGNOFF PASS tce_std: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    tce_fast  PASS  the same groups and counts
+    SIGNOFF PASS tce_fast: 29 passed; not applicable: antenna, rebuilt, levels, faults, record The pictures ``std.png`` and ``fast.png`` are the spare stages' own
 (``build/*/spares/eco/spares.png``).
 
 ===================================  ======================  ======================  ================
