@@ -376,7 +376,12 @@ run.
        each cycle and over five phase relations of the two clocks (run 022),
        in a run that sign-off's ``gatesim`` repeats on the synthesized and the
        final netlist, with the bad inputs ``stall_snapshot_reset``,
-       ``stall_sweep_phases`` and ``stall_sweep_relations``.
+       ``stall_sweep_phases`` and ``stall_sweep_relations``. The fix left one
+       case open: after a short core reset the core answered the same
+       request again and reloaded the snapshot. From release 1.4.1 the core
+       answers only after it has seen the request low since its reset, and
+       ``make crossing-bench`` sweeps core resets of 1 to 40 ``clk`` edges
+       across the answer (run 033).
    * - DR-29
      - The release 1.2 routing method rips up every changed net. In 1.3 those
        are timed start nets, whose sinks would all get new wiring at 73.7%
@@ -457,7 +462,10 @@ run.
      - The CI time measured from clean clones with an empty HOME, 25 minutes
        at fd81e84 and 23 minutes at 8e0be0f (run 029), and 29 minutes 43
        seconds at 1b01e7d (run 032), each beside another run on the machine,
-       and the README's list of where each stage is checked.
+       18 minutes 12 seconds at bb3b5e4 with the 1.485 GHz grade routed in
+       the 1.6335 GHz grade's place and the stages of releases 1.1 to 1.3
+       left out (run 033), and the README's list of where each stage is
+       checked.
    * - DR-34
      - The margin target was set on sign-off's extraction. Closing about
        50 ps by it ends near +0.3 ps there and about -5.4 ps on the flow's

@@ -119,7 +119,8 @@ Open, not judged or only estimated:
   reset and are unknown until both resets have acted with both clocks running. The crossing tests
   are directed at `tce_regs` with its two reset synchronizers, at two clock ratios and three
   phases, in simulations without delays; they were not run on netlists, and `make bench-bad` was
-  not run on the repaired RTL.
+  not run on the repaired RTL. A core reset with `clk` stopped, which the `rst_n` view is there to
+  show, was not simulated.
 - The 1.6335 GHz grade's port registers now spread 27.6 ps about the mean arrival, of the 30.6 ps
   allowed, against 14.3 ps in release 1.4; no step aims at that figure.
 
