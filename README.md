@@ -120,7 +120,8 @@ Open, not judged or only estimated:
   are directed at `tce_regs` with its two reset synchronizers, at two clock ratios and three
   phases, in simulations without delays; they were not run on netlists, and `make bench-bad` was
   not run on the repaired RTL. A core reset with `clk` stopped, which the `rst_n` view is there to
-  show, was not simulated.
+  show, ended a read at once with `apb_pslverr` in a probe simulation of `tce_regs`, which is
+  not among the committed tests.
 - The 1.6335 GHz grade's port registers now spread 27.6 ps about the mean arrival, of the 30.6 ps
   allowed, against 14.3 ps in release 1.4; no step aims at that figure.
 
