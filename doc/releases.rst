@@ -54,6 +54,18 @@ with every clone. Each release's run has a record in ``runs/``.
        mode where the settings ask, which the grade's views needed. Releases 1.0 to 1.3 build as
        before, and ``make signoff`` signs off 1.0, 1.1, 1.2, 1.3 and then the grade. The abstract
        drop-in comparison is new.
+   * - 1.4.1
+     - 9b1a3e4
+     - run 034 (run 033 built the same layouts on development builds of bb3b5e4)
+     - The reset crossing repaired (``crossing/rtl.patch``, after release 1.3's patches): the
+       core answers a ``STATUS`` or statistics access only once it has seen the request low since
+       its reset, the APB side's view of the core reset comes from ``rst_n`` and that readiness
+       through synchronizers that no reset clears, and the constraints bound every path from the
+       reset ports. Two layouts: the 1.485 GHz grade, laid out anew by the grade flow
+       (``grade/std``, ``signoff/tce_std.toml``), and the 1.6335 GHz grade laid out again
+       (``signoff/tce_fast.toml``). ``make signoff`` signs off 1.0 and the two grades; the stages
+       of 1.1 to 1.3 keep their own targets and ran last at e734e78. The crossing tests and the
+       reset-bounds check are new.
 
 Releases 1.0 to 1.4 carry three faults of the crossing of the core reset into the APB side, which
 release 1.4.1 repairs. An access to ``STATUS``, or a read of ``FRAME_REUSED`` or

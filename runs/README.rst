@@ -418,6 +418,17 @@ markers in the flow's rows and the kit's deck in sign-off's rows.
      - 0 router, 0 deck
      - 72.5% and 74.3%
      - 71,573 and 75,236 placed, 9.0% and 10.6% SLVT
+   * - `034 <034_release_1_4_1.rst>`_, release 1.4.1: make signoff of release 1.0 and both grades from an empty build, then --release on each
+     - as run 033
+     - 9b1a3e4
+     - three configurations: all SIGNOFF PASS with and without --release, every project check passes, in 2 h 0 min
+     - as run 033 (the same DEFs)
+     - 0
+     - as run 033
+     - -
+     - 0 router, 0 deck
+     - as run 033
+     - as run 033
 
 ``placed.png`` (``make picture``) is the placement of run 013, and ``routed.png`` (``make
 routed-picture``) the routed layout of release 1.1 (run 017): RAM rows on the north edge with their

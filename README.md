@@ -20,7 +20,7 @@ function by one flow, with the crossing of the core reset into the APB side repa
 
 ![Layout of the 1.485 GHz grade, drawn by its spare stage in run 033 (commit bb3b5e4): RAM rows on the north edge, pin bands west and east, scan and APB pins south; spare clusters circled, full in white, channel in yellow, SLVT in magenta](runs/std.png)
 
-**Status: release 1.4.1 candidate at commit 9b1a3e4.** Releases 1.0 to 1.4 carry three faults in
+**Status: release 1.4.1, commit 9b1a3e4 (run 034).** Releases 1.0 to 1.4 carry three faults in
 the APB side's view of the core reset: an access to `STATUS` or a statistics register just after
 an APB reset ends with `apb_pslverr`, a short core reset after the core's answer can reload
 `status_data` while the APB side samples it, and `rst_n` reaches an `apb_pclk` flop with no bound
@@ -31,8 +31,10 @@ grades are laid out anew: the 1.485 GHz grade by the 1.6335 GHz grade's flow at 
 repaired RTL (`make fast`, `build/fast`, `signoff/tce_fast.toml`). Both are drop-ins for releases
 1.0 to 1.3: the same outline, pins, supply pins and RAMs. On development builds of bb3b5e4 (run
 033) both gave SIGNOFF PASS and passed every project check. `make signoff` now builds release 1.0
-and the two grades; the clean release run and `signoff run --release` are recorded in
-`doc/releases.rst` when they end. Releases 1.0 to 1.4 are listed there with their commits; the
+and the two grades. From a clean checkout of 9b1a3e4 it gave SIGNOFF PASS for all three with every
+project check passing, in 2 hours 26 seconds, the same layouts byte for byte as run 033, and
+`signoff run --release` passed on the same build for each (run 034). Releases 1.0 to 1.4 are
+listed in `doc/releases.rst` with their commits; the
 ECO, spare and stall stages of releases 1.1 to 1.3 stay in `eco/`, outside `make signoff` and CI,
 and ran last at commit e734e78 (run 032 at afc555e).
 
@@ -95,11 +97,12 @@ mutants of the stall flag that the bench did not catch are proved equivalent by 
 function and region is held to the build in CI. The bench's core-reset sweep across a statistics
 read now reaches every `clk` interval of every `apb_pclk` slot (run 022).
 
-Closed for release 1.4.1 (run 033): the three faults of the reset crossing, each with a test that
+Closed for release 1.4.1 (runs 033 and 034): the three faults of the reset crossing, each with a test that
 fails on release 1.3 and passes on the repair (`make crossing-bench` and its bad input for the
 first two, `make check-reset-bounds` and its bad input for the third, in CI), the locked bench on
 the repaired RTL at both periods, both grades laid out and signed off (SIGNOFF PASS, recorded) with
-every project check passing on both layouts, and CI in 18 minutes 12 seconds.
+every project check passing on both layouts, CI in 18 minutes 12 seconds, and the release run from
+a clean checkout with `--release` on all three configurations (run 034).
 
 Closed for the 1.6335 GHz grade (runs 023 to 032): the survey of release 1.3 at 612.2 ps (55.3 ps
 to find on the flow's SPEF), a layout that meets setup and hold at every corner in both modes by
