@@ -191,7 +191,7 @@ and the stall flag's mutant proofs. The grade's part builds its flow through det
 the ECO, checks its routed reports against `signoff/pending`, runs `signoff run --early` on its
 placed design, proves its last netlist equal to its patched RTL, and runs the floorplan and
 reset-bounds checks. From a clean clone of bb3b5e4 with an empty HOME, `.ci/run` took 18 minutes
-12 seconds beside a sign-off run (run 033). The 1.6335 GHz grade's flow and both grades' spare
+12 seconds beside a sign-off run (run 033), and 13 minutes 35 seconds on bb754e2 alone. The 1.6335 GHz grade's flow and both grades' spare
 stages, views and own checks run in `make signoff` only. The ECO, spare and stall stages of
 releases 1.1 to 1.3 run in neither, and keep their own targets (`make frame-stats`, `make spares`,
 `make stall` and their `-signoff` targets), last run at e734e78. The whole sign-off is `make
