@@ -56,10 +56,10 @@ dispatch loop fails. ``hist_tready`` takes at most one record every other
 cycle. The history port takes up to 1,026 records ahead of their blocks:
 1,024 in the banks, one in the head register and one in the port register. A
 record with ``hist_tlast`` waits in the port register while four frame ends
-are stored. ``enc_tdata``,
-``enc_tuser`` and ``enc_tlast`` hold while ``enc_tvalid`` is high and
-``enc_tready`` low. ``scan_en`` and ``scan_mode`` are 0 in functional
-operation.
+are stored in the banks (a last record in the head register is not one of
+them). ``enc_tdata``, ``enc_tuser`` and ``enc_tlast`` hold while
+``enc_tvalid`` is high and ``enc_tready`` low. ``scan_en`` and ``scan_mode``
+are 0 in functional operation.
 
 Registers
 ---------
@@ -152,11 +152,12 @@ these cases:
   ``FRAME_SEARCHED``, while the core is in reset as the APB side sees it
   (reads return 0).
 
-The APB side learns of a core reset through synchronizers. It sees the core
-in reset from the second ``apb_pclk`` edge after ``rst_n`` falls until the
-second or third edge after ``rst_n`` rises, or, where an access waited across
-a core reset too short for it to see, until the second or third edge after
-that access ended with ``apb_pslverr``. An access that is waiting when
+The APB side learns of a core reset through synchronizers. Counted in
+``apb_pclk`` edges, with ``clk`` at 673.4 ps or 612.2 ps, it sees the core in
+reset from the second ``apb_pclk`` edge after ``rst_n`` falls until, at the
+latest, the second or third edge after ``rst_n`` rises, or, where an access
+waited across a core reset too short for it to see, the second or third edge
+after that access ended, however it ended. An access that is waiting when
 ``rst_n`` falls, or whose setup phase is sampled at the first or second edge
 after the fall, either answers or ends with ``apb_pslverr``. An access whose
 setup phase is sampled after that, and before the APB side sees the core out

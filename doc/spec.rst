@@ -379,9 +379,14 @@ request, cannot change the clear bits while the core may still answer it.
 The APB side takes the core as running when both ``rst_n`` and
 ``status_armed``, each through two flops on ``apb_pclk``, read high. The
 ``rst_n`` view shows a core reset even while ``clk`` is stopped, and the
-``status_armed`` view shows one too short for ``apb_pclk`` to sample, since
-``status_armed`` then stays low until the APB side lowers its request. An
-access that starts while the core is not running ends at once with
+``status_armed`` view shows one too short for ``apb_pclk`` to sample that a
+raised request waits across, since ``status_armed`` then stays low until the
+APB side lowers that request. Where the request was still low when such a
+reset ended, the core sets ``status_armed`` again within a few ``clk``
+edges and the view may or may not show the reset. A request raised after
+such a reset is answered with the values after it or, where the view shows
+the reset while the request waits, ends with ``apb_pslverr``. An access that
+starts while the core is not running ends at once with
 ``apb_pslverr``, and one that is waiting when it stops running ends with
 ``apb_pslverr`` at that edge. Either reads 0. The synchronizers of ``rst_n``,
 ``status_armed`` and ``status_ack`` on ``apb_pclk``, and of ``status_req`` on
@@ -389,16 +394,23 @@ access that starts while the core is not running ends at once with
 reset, which leaves the core running, therefore neither fails nor delays an
 access that follows it.
 
-Counted in ``apb_pclk`` edges, with ``clk`` at 673.4 ps or 612.2 ps, the core
-stops running at the second edge after ``rst_n`` falls. It runs again at the
-second or third edge after ``rst_n`` rises, since the core's reset
-synchronizer and ``status_armed`` take three ``clk`` edges, or, where an
-access was waiting across a short core reset, at the second or third edge
-after that access ended. An access that is waiting when ``rst_n`` falls, or
-whose setup phase is sampled at the first or second edge after the fall,
-either answers, where the core answered before its reset took effect, or
-ends with ``apb_pslverr``. Every later access ends at once with
-``apb_pslverr`` until the core runs again.
+The core stops running, as the APB side sees it, when either view reads
+low. After a core reset that the ``rst_n`` view shows, it runs again at the
+latest once the core's reset synchronizer and ``status_armed`` have taken
+their three ``clk`` edges after ``rst_n`` rises and both views read high.
+Where an access waited across a core reset too short for the APB side to
+see, it runs again at the latest once that access has ended, however it
+ended, the core has seen the request low and the ``status_armed`` view reads
+high. Both are latest bounds: where the APB side raised its request only
+after such a reset was over, the view can read high again while the access
+still waits, and a later access answers. An access that is waiting when
+``rst_n`` falls, or that starts before the APB side sees the fall, either
+answers, with the value from before the reset where the core answered before
+its reset took effect and with the value after it where the core took the
+request after a reset too short for the APB side to see, or ends with
+``apb_pslverr``. Every later access ends at once with ``apb_pslverr`` until
+the core runs again. The interface specification, section Registers, counts
+these windows in ``apb_pclk`` edges.
 
 Releases 1.0 to 1.4 have no ``status_armed``, and their APB side takes the
 view from ``rst_n`` alone, through two flops that the APB reset clears. The
@@ -421,7 +433,9 @@ up to four frame-end positions beside the banks. The last record of a frame
 is the one that came with ``hist_tlast``. The port takes up to 1,026 records
 ahead of their blocks (1,024 in the banks, one in the head register and one
 in the port register), and a record with ``hist_tlast`` waits in the port
-register while four frame ends are stored.
+register while four frame ends are stored in the banks (a last record in the
+head register is not one of them). A frame end leaves the list when its
+record is read from the banks towards the head register.
 
 * Early end: when the frame's last record is consumed by a block that is not
   the frame's last block, the remaining blocks of the frame get no record and

@@ -115,10 +115,10 @@ the ECO sized `scan_mode`'s port buffer (run 031). No RTL change was needed.
 
 Open, not judged or only estimated:
 
-- The repaired STATUS handshake lets the APB side see the core running again only once it has
-  lowered a request that waited across a short core reset, so after such a reset an access made
-  back to back with the failed one also ends with `apb_pslverr`, up to about 25 ns after `rst_n`
-  rose (the interface gives the window). Its synchronizers on the other side's levels have no
+- Where an access waited across a core reset too short for the APB side to see, the repaired
+  STATUS handshake may let the APB side see the core running again only once that access has
+  ended, however it ended, so an access made back to back with it can end with `apb_pslverr`
+  although the core already runs (the interface gives the window as a latest bound). Its synchronizers on the other side's levels have no
   reset and are unknown until both resets have acted with both clocks running. The crossing tests
   are directed at `tce_regs` with its two reset synchronizers, at two clock ratios and three
   phases, in simulations without delays; they were not run on netlists, and `make bench-bad` was
